@@ -1,0 +1,133 @@
+==========================
+Willet-FEC Design Review
+==========================
+
+.. sectnum::
+
+Findings
+========
+
+The plan was reviewed before design work from the requirements and the plan
+alone, by working concrete cases through it. Table 1 lists every fault
+found, the change made to the plan, and the test or run that covers it.
+Section numbers refer to the Willet-FEC Specification unless another
+document is named.
+
+.. list-table:: Table 1. Review findings
+   :header-rows: 1
+   :widths: 7 27 8 24 22 12
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - DR-1
+     - 24 erasures and 2 errors. Started from the erasure locator with the
+       usual length rule, ``L`` stays 24, the locator reaches degree 46 with
+       at most 26 roots, and the codeword fails although ``2e + f = 28``.
+     - High
+     - ``L`` starts at ``f`` and changes under ``2L <= r - 1 + f`` to
+       ``r - L + f`` (section 5.2).
+     - Model and solver unit cases at ``(f, e)`` = (24, 2), (30, 1), (2, 22),
+       (46, 0), (0, 23), checked against the injected pattern.
+     - Model passed. Solver unit not yet run.
+   * - DR-2
+     - Discrepancy summed after the lane updates: the next step can start
+       only in cycle 6 or 7, so a codeword needs 390 to 500 cycles against
+       453.
+     - Medium
+     - RiBM, whose next discrepancy is the first cell updated. Erasure steps
+       multiply the discrepancy array as well (section 5.2).
+     - Solver unit run counting cycles at ``e = 23`` and at ``f = 46``, and
+       the block period of the workload run.
+     - Not yet run
+   * - DR-3
+     - An ``rst_n`` alone after a read clears the core's acknowledge toggle,
+       and the next request is acknowledged with stale data. A
+       ``reg_rst_n`` alone after a write makes the core repeat it.
+     - High
+     - Four-phase level handshake whose idle state is the reset state of
+       both sides. The held request fields survive ``reg_rst_n``.
+     - Testbench runs with each reset alone after one and after two
+       accesses, and an access in the first cycle after each reset.
+     - Not yet run
+   * - DR-4
+     - A counter behind a closed clock gate keeps its count, or stays
+       unknown from power-up, through an ``rst_n`` alone.
+     - Medium
+     - The clock gate opens while its domain is in reset (section 8).
+     - Four-state run with clean input, and a read of every counter as the
+       first access after ``rst_n``.
+     - Not yet run
+   * - DR-5
+     - Eight blocks, then ``in_valid`` held low: the eighth block waits for
+       a ninth refill to swap banks and never appears.
+     - Medium
+     - Three separate bank moves. A bank drains once its closing pass has
+       ended and the previous drain is done (section 4.4).
+     - One block followed by idle input, and two blocks several block
+       periods apart, each with output and counters within the latency of
+       the Willet-FEC Interface, section 4.3.
+     - Not yet run
+   * - DR-6
+     - At the drain's full rate the delay line would hold 131 rows before
+       the first verdict and about 179 later, against 128.
+     - High
+     - The drain, the writer and ``in_ready`` stall while the delay line has
+       no room for a row (section 6).
+     - Sustained workload at full rate and at 48 bits a cycle, with an
+       assertion against a write to a full delay line and the peak
+       occupancy printed.
+     - Not yet run
+   * - DR-7
+     - A 16.72 x 84 um delay-line macro does not fit upright in the 71 um
+       south band, and turned it puts its M4 supply stripes parallel to the
+       M5 straps.
+     - High
+     - The pair stands upright between the bank clusters at the north edge,
+       with the engine below it (section 9.2).
+     - Floorplan script, early sign-off on the placed database, and the
+       floorplan check in CI.
+     - Not yet run
+   * - DR-8
+     - With a write-back delay of 9 and an odd gap between passes, row 0 of
+       the next pass reads pair 0 in the cycle row 508 is written to it.
+     - Low
+     - The pass period is even, and the drain starts after the closing
+       pass's last write-back (section 4.3).
+     - Wrapper assertion against a read and a write in one cycle, active
+       through every pass boundary and bank move of the workload run.
+     - Not yet run
+   * - DR-9
+     - 1,901 positions at five a cycle leave lanes for 1,901 to 1,904 in the
+       last cycle. A locator root at 1,902 is counted, and the codeword is
+       miscorrected without a flag.
+     - Low
+     - The lanes beyond 1,900 are masked in the last cycle (section 5.3).
+     - Model test with a root at degree 1,902, and the ``chien_1902``
+       testbench case.
+     - Model passed. Testbench not yet run.
+   * - DR-10
+     - A clean block after a failing one receives column inversions from the
+       old snapshot, and its counters show corrections. The first block after
+       reset sees an unwritten snapshot.
+     - Low
+     - The first pass of a block decodes no column, and the closing pass
+       accumulates nothing (section 4.2).
+     - Model test of a stale snapshot, the ``clean_after_fail`` testbench
+       case with its counters, and the four-state run of the first block
+       after reset.
+     - Model passed. Testbench not yet run.
+   * - DR-11
+     - About 60 cells an accumulator: ``C = 192`` saves about 3,800 of 77,000
+       cells and spends most of the cycle margin, and no accepted ``C``
+       reaches the 50,000-cell estimate.
+     - Low
+     - Synthesize at ``C = 256`` and ``C = 192``, take the nearest value that
+       holds the block period, and size the outline from the synthesized
+       area (section 9.1).
+     - First synthesis at both values, with cell count and area in the run
+       records.
+     - Not yet run

@@ -1,0 +1,719 @@
+==========================
+Willet-FEC Specification
+==========================
+
+.. sectnum::
+
+Design
+======
+
+Willet-FEC is the receive decoder for the super-FEC of ITU-T G.975.1
+Appendix I.5 on one OTU3 port of the tester ASIC. The inner code is the
+extended Hamming product code (512,502) x (510,500), and the outer code is
+twelve RS(1901,1855) codewords over GF(2^11) carried in the information area
+of the product code. A product block is two OTU3 frames (261,120 bits),
+handled as a matrix of 510 rows of 512 bits and moved as 4,080 words of 64
+bits.
+
+The block is one flat hardened level, ``willet_fec``, with ten SRAM macros,
+built in the ASAP7 kit cut to seven metal layers (M1 to M7). The core clock
+``clk`` runs at 900 MHz (1.111 ns) at the slow corner (SS, 0.63 V, 100 C).
+The design must sustain one block per 5,440 cycles (48 bits a cycle, 43.2
+Gb/s against a line rate of 43.02 Gb/s) with three row-and-column iterations
+on every block.
+
+Everything seen at the pins, the register map and the counters are given in
+the Willet-FEC Interface. This document gives the codes, the decoding
+schedule, the budgets and the physical plan.
+
+Units
+=====
+
+Data passes the units in the order of Table 1. Each unit is one module in
+one file under ``rtl/``.
+
+.. list-table:: Table 1. Units in stream order
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Function
+   * - ``ingress``
+     - Takes input words, applies the framing rules, inverts bits with the
+       injector, and assembles rows of 512 bits.
+   * - ``block_writer``
+     - Writes each row into the bank being refilled, never ahead of the
+       drain of that bank.
+   * - ``block_memory``
+     - Two banks of four 256x256 macros with their read registers and
+       multiplexers. One bank iterates while the other drains and refills.
+   * - ``bank_sequencer``
+     - Moves each bank from refill to iteration and from iteration to
+       drain, each move on its own condition.
+   * - ``iteration_engine``
+     - Reads and writes back one row a cycle. Applies the column decode,
+       decodes the row, and accumulates column syndromes.
+   * - ``drain``
+     - Reads the finished bank row by row with its row and column fail flags
+       and marks erasures for the outer decoder.
+   * - ``rs_front_end``
+     - Computes the 46 syndromes of each codeword at six symbols a cycle,
+       lists the erasure positions, and feeds the delay line.
+   * - ``delay_line``
+     - Holds the row stream (128 rows) in two 256x128 macros until the
+       verdict of each codeword is known.
+   * - ``key_equation_solver``
+     - One shared core for all twelve codewords: erasure steps, then the
+       errors-and-erasures Berlekamp-Massey steps.
+   * - ``chien_forney``
+     - Scans five positions a cycle, counts the roots, computes each error
+       value, and fills the correction list.
+   * - ``output_stage``
+     - Reads the delay line, applies the corrections, flags the words of
+       failed codewords, and drives the output stream.
+   * - ``register_file``
+     - Settings, status and counters in the ``clk`` domain.
+   * - ``register_port``
+     - The four-phase handshake in ``reg_clk`` and its crossing into ``clk``.
+
+Code definitions
+================
+
+Source of the bit order
+-----------------------
+
+The sources at hand did not allow the bit order, the symbol mapping and the
+placement of the RS codewords of G.975.1 Appendix I.5 to be confirmed. This
+specification therefore fixes them as stated in this section, and the
+reference model, the RTL and the testbench vectors follow it. A port that
+must interwork with another implementation of the Recommendation needs this
+section checked against the Recommendation first.
+
+Block matrix
+------------
+
+Matrix bit (``r``, ``c``) is row ``r`` (0 to 509) and column ``c`` (0 to 511).
+The stream order and word layout are those of the Willet-FEC Interface,
+section 3.2. Rows 0 to 499 and columns 0 to 501 are the information area of
+the product code, columns 502 to 511 are row parity, and rows 500 to 509 are
+column parity.
+
+Inner code
+----------
+
+Both Hamming codes use GF(2^9) with ``p(x) = x^9 + x^4 + 1`` and
+``alpha = x``. A syndrome has ten bits, the overall parity ``s9`` above the
+nine Hamming bits. The parity-check columns are given in Table 2.
+
+.. list-table:: Table 2. Parity-check columns of the inner code
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Code
+     - Position
+     - Check column {s9, s[8:0]}
+   * - Row code (512,502)
+     - Column ``c`` = 0 to 510
+     - {1, alpha^(510 - c)}
+   * - Row code (512,502)
+     - Column 511
+     - {1, 0}
+   * - Column code (510,500)
+     - Row ``r`` = 0 to 508
+     - {1, alpha^(508 - r)}
+   * - Column code (510,500)
+     - Row 509
+     - {1, 0}
+
+Columns 502 to 510 of a row are its Hamming parity and carry the unit vectors
+alpha^8 to alpha^0, and column 511 makes the row weight even. Rows 500 to 508
+and row 509 play the same roles for a column. The column code is the
+(512,502) code shortened by two positions, so alpha^509 and alpha^510 are the
+check columns of positions that do not exist.
+
+The syndrome ``S`` is the XOR of the check columns of the set bits. A
+syndrome decides as follows:
+
+* ``S = 0``: no error.
+* ``s9 = 1`` and ``S`` is the check column of a position: a single error,
+  corrected at that position.
+* Otherwise (``s9 = 0`` with ``S`` not zero, or in the column code ``s9 = 1``
+  with alpha^509 or alpha^510): detected and left as it is.
+
+Every syndrome with ``s9 = 1`` is a check column of the row code, so a row
+decode either corrects one bit or detects an even number of errors.
+
+The encoder first completes rows 0 to 499 as row codewords over their
+information columns 0 to 501, then encodes all 512 columns over rows 0 to
+499, which gives rows 500 to 509. Rows 500 to 509 are then row codewords as
+well.
+
+Outer code
+----------
+
+The outer code is RS(1901,1855) over GF(2^11) with ``p(x) = x^11 + x^2 + 1``
+and ``alpha = x``. The generator is
+``g(x) = (x + alpha^0)(x + alpha^1) ... (x + alpha^45)``, so ``t = 23`` and a
+codeword decodes while ``2e + f <= 46`` (``e`` errors, ``f`` erasures).
+
+Information bit ``n = 502r + c`` is matrix bit (``r``, ``c``) of the
+information area. Codeword ``k`` (0 to 11) holds bits ``20,911k`` to
+``20,911k + 20,910``. Symbol ``i`` (0 to 1,900) of a codeword is its bits
+``11i`` to ``11i + 10``, and the first of them is the most significant bit.
+Symbol ``i`` is the coefficient of ``x^j`` with degree ``j = 1,900 - i``, so
+the first symbol sent has the highest degree. Symbols 0 to 1,854 are data and
+symbols 1,855 to 1,900 are the parity of a systematic encoder,
+``c(x) = m(x) x^46 + (m(x) x^46 mod g(x))``. Bits 250,932 to 250,999
+(row 499, columns 434 to 501) are zero and belong to no codeword.
+
+The syndromes are ``S_m = r(alpha^m)`` for ``m = 0`` to 45, and
+``S(x) = S_0 + S_1 x + ... + S_45 x^45``.
+
+Inner decoder
+=============
+
+Block memory
+------------
+
+Row ``r`` of a block is stored in pair ``r mod 2`` of its bank at address
+``r / 2`` (0 to 254). Columns 0 to 255 are in the first macro of the pair and
+columns 256 to 511 in the second, so one read of a pair returns a whole row.
+The engine writes a row back an odd number of cycles ``D`` after reading it,
+so in every cycle of a pass one pair is read and the other written, and no
+macro sees two accesses in one cycle.
+
+In the bank that drains and refills, the drain reads one row in eight
+cycles and the writer writes one row in eight cycles. A write that meets a
+drain read on the same pair waits one cycle. The writer never writes a row
+that the drain has not yet read.
+
+Pass schedule
+-------------
+
+The column decoders are ``C`` syndrome accumulators of ten bits
+(``COLUMN_ACCUMULATORS``, 256 by default, 192 to 384 accepted). The 512
+columns fall into ``G = ceil(512 / C)`` groups, group ``g`` holding columns
+``gC`` to ``min(512, (g + 1)C) - 1``. A pass streams rows 0 to 509 in order,
+and a block gets ``3G`` accumulating passes and one closing pass.
+
+For every row of pass ``p`` the engine performs three steps in this order:
+
+1. Column decode. For ``p > 0``, every column ``j`` of group
+   ``(p - 1) mod G`` whose syndrome in the snapshot of pass ``p - 1`` equals
+   the check column of the current row is inverted in that row. Pass 0 has
+   no snapshot and decodes no column.
+2. Row decode of the row as it leaves step 1, by the rule of section 3.3.
+3. Accumulation. For ``p < 3G``, the check column of the row is added to the
+   accumulator of every set bit of the written-back row in group
+   ``p mod G``.
+
+When the last row of a pass has been accumulated, the accumulators are
+copied to the snapshot and cleared for the next group. The closing pass
+(``p = 3G``) performs steps 1 and 2 with the snapshot of pass ``3G - 1`` and
+accumulates nothing. A column decision therefore uses only the syndromes of
+the previous pass, never a value updated during the current one, and the
+result does not depend on the pipeline depth. The first pass of every block
+decodes no column, so no snapshot of an earlier block is ever used.
+
+Table 3 shows the schedule for ``C = 256``.
+
+.. list-table:: Table 3. Pass schedule at C = 256 (G = 2)
+   :header-rows: 1
+   :widths: 12 30 30 28
+
+   * - Pass
+     - Column decode
+     - Accumulates
+     - Decides
+   * - 0
+     - none
+     - group 0
+     -
+   * - 1
+     - group 0
+     - group 1
+     -
+   * - 2
+     - group 1
+     - group 0
+     -
+   * - 3
+     - group 0
+     - group 1
+     -
+   * - 4
+     - group 1
+     - group 0
+     -
+   * - 5
+     - group 0
+     - group 1
+     - Column flags of group 0
+   * - 6 (closing)
+     - group 1
+     - none
+     - Column flags of group 1, row flags
+
+Every column is decoded three times and every row ``3G + 1`` times. The
+flags that go to the drain are:
+
+* Row ``r`` fails when its row decode in the closing pass finds a detected,
+  uncorrectable syndrome.
+* Column ``j`` of group ``g`` fails when its last column decode, in pass
+  ``2G + g + 1``, finds a snapshot syndrome that is not zero and is not the
+  check column of any row.
+
+CORRECTED_BITS counts every inversion of steps 1 and 2 in all passes.
+
+Pass timing
+-----------
+
+A pass reads 510 rows on consecutive cycles. The next pass may start reading
+only after the last row of the current pass has been written back and
+accumulated, so the pass period is ``510 + F`` cycles, with ``F`` the read to
+accumulate latency of the engine. The period is padded to an even number of
+cycles. Because 510 is even, this keeps reads and write-backs on opposite
+pairs across the pass boundary as well as within a pass. The drain of a bank
+starts only after the last write-back of its closing pass.
+
+Bank sequencing
+---------------
+
+The bank sequencer handles three moves separately:
+
+* A bank starts iterating when its refill is complete and the engine is
+  free.
+* A bank starts draining when its closing pass has ended and the drain of
+  the previous block has finished, whether or not another block has
+  arrived. Its 510 row flags and 512 column flags move to the drain side at
+  that moment.
+* The writer refills the banks alternately in block order, behind the drain.
+
+The last block before a gap in the input is therefore output in full, with
+its counts, after a bounded latency.
+
+Outer decoder
+=============
+
+Erasure marker
+--------------
+
+The drain sends every row of the block, product parity included, to the RS
+front end and the delay line, together with the erasure bits of the row. An
+information bit (``r``, ``c``) carries an erasure bit when row ``r`` and
+column ``c`` both failed. A symbol is marked when at least one of its eleven
+bits carries an erasure bit, and its erasure locator is
+``X = alpha^j``. A codeword has ``f`` marks. When ``f`` is more than 46, the
+codeword is decoded for errors alone (``f = 0``) and counted in
+ERRORS_ONLY_CODEWORDS. The locators go to the solver in stream order
+(ascending ``i``).
+
+Key-equation solver
+-------------------
+
+The solver is the reformulated inversionless Berlekamp-Massey algorithm
+(RiBM) with erasures, on one core shared by the twelve codewords of a block.
+It keeps a discrepancy array ``delta`` and a second array ``theta``, each of
+93 cells of GF(2^11), and the scalars ``gamma`` and ``k``.
+
+* Start: ``delta`` holds ``S_0`` to ``S_45`` in cells 0 to 45, zero in cells
+  46 to 91 and 1 in cell 92.
+* Erasure steps, one for each locator ``X``:
+  ``delta_i <- delta_(i+1) + X delta_i`` for every cell (``delta_93 = 0``).
+  This multiplies the locator and the discrepancy polynomial together by
+  ``(1 + X x)``. After the last one, ``theta <- delta``, ``gamma <- 1`` and
+  ``k <- 0``.
+* Error steps, ``46 - f`` of them, with ``d = delta_0``:
+  ``delta_i <- gamma delta_(i+1) + d theta_i``. If ``d`` is not zero and
+  ``k >= 0``, then ``theta_i <- delta_(i+1)`` (old values), ``gamma <- d``
+  and ``k <- -k - 1``. Otherwise ``theta`` and ``gamma`` stay and
+  ``k <- k + 1``.
+* End: the errata locator is ``Lambda_j = delta_(46+j)`` for ``j = 0`` to
+  46, and cells 0 to 45 hold the high-order evaluator ``H``.
+
+After ``r`` steps (counted from 1, erasure steps included) the variable ``k``
+equals ``r + f - 2L``, where ``L`` is the length of the errors-and-erasures
+algorithm. ``L`` starts at ``f`` and changes, when the
+discrepancy is not zero and ``2L <= r - 1 + f``, to ``r - L + f``. With the
+usual rule ``2L <= r - 1`` a decoder that starts from the erasure locator
+reaches only ``e + f <= 23``. At the end ``e = L - f`` and
+``2e + f = 46 - k``, so the capacity test of section 5.4 is ``k < 0``.
+
+Every step updates all 93 cells of ``delta`` and, on a length change, copies
+``theta``. The core has 24 lanes. In each step, lane ``l`` updates cell
+``l`` in the first cycle, ``24 + l`` in the second, ``48 + l`` in the third
+and ``72 + l`` in the fourth (cells above 92 idle). Cell 0 is the first cell
+updated, so the next discrepancy is known after the first cycle of a step
+and has three cycles to be registered and copied to the lanes before the
+next step starts. A step is four cycles, and 46 steps take 184 cycles.
+
+Chien search and Forney
+-----------------------
+
+The Chien unit evaluates ``Lambda(alpha^(-j))`` for ``j = 0`` to 1,900 in
+ascending order, five positions a cycle, with the even and odd terms summed
+apart. It takes 381 cycles a codeword. The last cycle covers ``j = 1,900``
+only, and the lanes for 1,901 to 1,904 are masked, so a root outside the
+shortened code is never counted.
+
+At a root ``X = alpha^j`` the error value (``b = 0``) is
+
+``e_j = Omega(X^-1) / Lambda_odd(X^-1)``
+
+with ``Omega(x) = S(x) Lambda(x) mod x^46`` and ``Lambda_odd`` the odd part of
+``Lambda``. The common scale factor of the solver's outputs cancels. The
+high-order evaluator may be used instead, since
+``Omega(X^-1) = X^-46 H(X^-1)`` at every root. Roots with a zero value are
+erasures of correct symbols and make no entry. The others enter the
+correction list (degree and value, at most 46 entries, double buffered).
+
+Failure rules
+-------------
+
+A codeword fails when any of the following holds:
+
+* The number of roots in ``j = 0`` to 1,900 differs from the degree of
+  ``Lambda``.
+* ``2e + f > 46``, with ``e = L - f`` (``k < 0`` at the end).
+* ``Lambda_odd`` is zero at a root.
+
+A failed codeword is output as the inner decoder left it, and its words
+carry ``out_uncorrectable``. A codeword whose syndromes are all zero and
+that has no marks passes without corrections. With ``f = 46`` no check
+symbol is left, so an error outside the marks is not detected, and with
+``f`` above about 40 a pattern beyond reach is often miscorrected without a
+flag. This is a limit of the code, not of the decoder.
+
+Output stage
+------------
+
+The output stage reads rows from the delay line, applies the correction
+list of each codeword to its symbols, and releases a word only when the
+verdicts of every codeword that has bits in it are known. Each word thus
+carries its ``out_uncorrectable`` flag from the first cycle it is offered.
+
+Cycle budget
+============
+
+The budget of Table 4 assumes ``C = 256`` where it matters. The block period
+is ``261,120 / 48 = 5,440`` cycles, and the codeword period ``tau`` is at most
+``5,440 / 12 = 453`` cycles.
+
+.. list-table:: Table 4. Cycle budget for one block
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Item
+     - Cycles
+     - Derivation
+   * - Block period, required
+     - 5,440
+     - 261,120 bits at 48 bits a cycle
+   * - Pass
+     - 520
+     - 510 rows plus a fill ``F`` of about 10, even
+   * - Iterate phase, ``C = 256``
+     - 3,640
+     - ``3G + 1 = 7`` passes of 520
+   * - Iterate phase, ``C = 192``
+     - 5,200
+     - ``3G + 1 = 10`` passes of 520
+   * - Ingress, one block
+     - 4,080
+     - 4,080 words, one a cycle
+   * - Drain and output, one block
+     - 4,080
+     - 510 rows, one in eight cycles
+   * - Key equation, one codeword
+     - about 250
+     - 46 steps of 4 cycles, load and unload
+   * - Chien and Forney, one codeword
+     - about 396
+     - ``ceil(1,901 / 5) = 381`` cycles, load and flush
+   * - Outer decoder, one block
+     - about 4,752
+     - 12 codewords at the Chien rate, the solver overlapped
+
+The slowest stage at ``C = 256`` is the outer decoder, so a block leaves
+about every 4,752 cycles, 688 cycles (13%) inside the requirement. At
+``C = 192`` the iterate phase of 5,200 cycles sets the rate, and the margin
+shrinks to about 230 cycles (4%). Any ``C`` from 256 to 384 gives ``G = 2``,
+so a value above 256 adds accumulators without saving a pass.
+
+The delay line holds 128 rows. A codeword spans ``20,911 / 502``, about 42
+rows. Its first row waits for the rest of the codeword (``tau``), the solver
+(about 250) and the Chien scan (about 396), so about
+``42 (tau + 646) / tau`` rows are stored: 102 at ``tau = 453`` and 111 at
+``tau = 396``, 17 rows inside the capacity at the faster rate. The drain
+alone could deliver a codeword every ``8 x 20,911 / 502 = 333`` cycles, faster than the
+Chien takes it, so the drain, and with it the writer and ``in_ready``, stall
+whenever the delay line has no room for the next row.
+
+Memories
+========
+
+The ten macros are the kit's fakeram views, each behind a wrapper with its
+own behavioural model, because the kit's model ORs the written data into
+the array. Table 5 lists them.
+
+.. list-table:: Table 5. SRAM macros
+   :header-rows: 1
+   :widths: 32 22 16 30
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Use
+   * - ``u_bank0_ram0`` to ``u_bank0_ram3``
+     - fakeram7_256x256
+     - 33.25 x 84.0
+     - Bank 0
+   * - ``u_bank1_ram0`` to ``u_bank1_ram3``
+     - fakeram7_256x256
+     - 33.25 x 84.0
+     - Bank 1
+   * - ``u_delay_ram0``, ``u_delay_ram1``
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - Delay line, 256 entries of 256 bits
+
+The macros are single-port, with 218 ps from clock to output and 50 ps setup
+and hold, and only a typical view exists, which sign-off derates by 10%.
+Figures that rest on them are estimates. Read data is valid two cycles after
+the read enable (macro output, then a register beside the macro). Every
+wrapper model fails an assertion when a read and a write reach its macro in
+the same cycle. All pins are on M4 along one 84 um edge.
+
+Clocks, resets and modes
+========================
+
+The clocks are given in Table 6. Both modes are timed at the SS and FF
+corners.
+
+.. list-table:: Table 6. Clocks
+   :header-rows: 1
+   :widths: 16 18 18 48
+
+   * - Clock
+     - Mode ``func``
+     - Mode ``shift``
+     - Source
+   * - ``clk``
+     - 1.111 ns
+     - 10 ns
+     - Core, south edge
+   * - ``reg_clk``
+     - 10 ns
+     - 10 ns
+     - Register port, west edge, asynchronous to ``clk``
+
+``rst_n`` and ``reg_rst_n`` pass a two-flop synchronizer each
+(``reset_sync``) and are then used as synchronous resets, because the kit's
+scan flops have no asynchronous reset. Each clock gate (``clock_gate``, the
+kit's ICG cell) is forced open while its domain is in reset, so every flop
+behind it sees clock edges during reset.
+
+All settings and counters are in the ``clk`` domain. The ``reg_clk`` domain
+holds only the handshake of the register port. The request level crosses
+into ``clk`` and the acknowledge level back through two-flop synchronizers
+(``sync_2ff``). The held address, write flag and write data are registered in
+``reg_clk`` when a request is taken, are not cleared by ``reg_rst_n``, and are
+read in ``clk`` only after the synchronized request has risen, two ``clk``
+edges or more after they were last written. The core's read data register
+changes only when an access is performed, which needs a new request, and a
+new request is taken only after the previous acknowledge has returned low.
+So it is stable for at least two ``reg_clk`` edges before ``reg_rdata`` is
+loaded from it.
+
+Mode ``shift`` holds ``scan_enable`` high and runs both clocks at 100 MHz.
+Sixteen chains are stitched by the flow, none mixing the two domains, and no
+chain ends on the first stage of a synchronizer. The kit's scan flop has an
+inverting output, so the chains invert.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a rectangle of about 1.3:1 with its long side south, sized to
+48% utilization at the first synthesis, macros included. The planned size
+is derived in Table 7 from the planned cell count and an average cell area
+of 0.14 um^2, which the first synthesis replaces with the measured area.
+
+.. list-table:: Table 7. Planned core size
+   :header-rows: 1
+   :widths: 44 20 36
+
+   * - Item
+     - Value
+     - Derivation
+   * - Bank macros
+     - 22,344 um^2
+     - 8 x 33.25 x 84.0
+   * - Delay-line macros
+     - 2,809 um^2
+     - 2 x 16.72 x 84.0
+   * - Standard cells
+     - 10,780 um^2
+     - 77,000 cells x 0.14 um^2
+   * - Core area
+     - 74,860 um^2
+     - 35,933 um^2 / 0.48
+   * - Core, 1.3:1
+     - 312 x 240 um
+     - width ``sqrt(1.3 x area)``
+
+Macro placement
+---------------
+
+Each bank is a cluster of two by two macros, ``2 x 33.25 + 25 = 91.5`` um
+wide and ``2 x 84 = 168`` um tall. Its left column is mirrored, so the pin
+edges of all four macros face a channel of 25 um inside the cluster, which
+holds that bank's read registers and write multiplexers. Bank 0 stands in
+the north-west corner and bank 1 in the north-east corner, both flush with
+the core edges.
+
+The south band under the clusters is ``240 - 168 = 72`` um tall, too short
+for an 84 um macro upright, and a macro turned by 90 degrees would put its
+M4 supply stripes parallel to the M5 straps. The delay-line pair therefore
+stands upright between the clusters, flush with the north edge, as a block
+about 58 um wide (``2 x 16.72`` plus a 24.5 um channel) centred in the
+``312 - 2 x 91.5 = 129`` um gap, which leaves 35.5 um on each side. The
+iteration engine fills the gap below it, ``129 x 84`` um, and reaches the
+bank channels on M5 to M7 over the macros, which block M1 to M4 only.
+
+The south band, ``312 x 72`` um, holds the drain and erasure marker, the RS
+front end, the solver, the Chien and Forney unit and the output stage, with
+ingress and egress at the centre of the south edge. The planned 49,000 cells
+of the outer decoder and output side need about 6,900 um^2, 31% of the band.
+The delay line's 256-bit buses run north and south through the engine
+region, registered at both ends. The register port sits in the south-west
+corner. The floorplan script places all of this by query.
+
+Pins
+----
+
+The south edge carries 137 pins: ``in_data[i]`` and ``out_data[i]``
+alternate with bit 0 at the west end, and ``clk``, ``rst_n`` and the seven
+stream controls sit between bits 31 and 32. At a pin pitch of 0.5 um they
+take about 69 um in the centre of the 312 um edge. The west edge carries the
+75 register port pins and the 33 test pins, 108 in all, in its lower 72 um,
+the part that bank 0 does not cover, which gives a pitch of about 0.66 um
+(14 M4 tracks).
+
+Metal stack and power grid
+==========================
+
+A build-time script copies the kit's technology LEF, RC tables and router
+settings into the build folder without M8, M9, V7 and V8 and changes
+nothing else. Routing, supplies included, stops at M7.
+
+The grid is planned as in Table 8. The track shares count the strap width
+plus one minimum spacing, on a 64 nm pitch for M6 and M7.
+
+.. list-table:: Table 8. Power grid
+   :header-rows: 1
+   :widths: 14 30 26 30
+
+   * - Layer
+     - Straps
+     - Track share
+     - Limit
+   * - M1, M2
+     - Rails on every cell row
+     -
+     -
+   * - M5
+     - Vertical, 0.12 um, about 3 um pitch, also over the macros to their
+       M4 supply pins
+     -
+     -
+   * - M6
+     - Horizontal, VDD and VSS 0.288 um each, pair every 5.4 um
+     - about 12 of 84 tracks, 14%
+     - 20%
+   * - M7
+     - Vertical, VDD and VSS 2.0 um each, 40 um pitch on each rail, 20 um
+       apart, taking the chip's feeds
+     - 66 of 625 tracks, 11%
+     - 30%
+
+The static drop is estimated with the kit's layer resistances (0.38 ohm/sq
+on M6, 0.40 ohm/sq on M7) for 105 mW over the 312 x 240 um core, about
+1.4 W/mm^2 or 150 mA a rail at 0.7 V, with the macro powers of the
+requirement included. The feeds are taken to land every 40 um along each M7
+strap.
+
+* M7: a 40 um segment fed at both ends carries ``2.0 uA/um^2 x 40 um`` of
+  current a micrometre, so the drop at its middle is
+  ``8.1e-5 A/um x 0.20 ohm/um x 40^2 / 8 = 3.2 mV``.
+* M6: a strap carries ``2.0 uA/um^2 x 5.4 um`` a micrometre between M7
+  straps 40 um apart, so ``1.1e-5 A/um x 1.32 ohm/um x 40^2 / 8 = 2.9 mV``.
+* M1, M2 and M5 add well under 1 mV at these pitches.
+
+The sum, about 7 mV or 1.0% of 0.7 V a rail, leaves about two thirds of the
+3% limit for vias, local current peaks and the estimate's error. The drop
+of the chip above the feeds is outside this budget, since the levels' drops
+add. If the measured drop exceeds 2%, the M7 straps are widened within the
+30% share before anything else changes.
+
+Timing plan
+===========
+
+Setup uncertainty is 33 ps and hold uncertainty 8 ps, with 5% OCV. Cells may
+be LVT freely and SLVT for at most 32% of cells. A ``clk`` stage has 1,078 ps
+after the uncertainty, from which the flops' clock-to-output and setup are
+taken, and that leaves room for about twelve levels of two-input logic at
+the slow corner. The port budgets leave
+``1,111 - 445 - 33 = 633`` ps to the first register after ``in_*`` and
+``1,111 - 500 - 33 = 578`` ps from the last register before ``out_*``, so both
+streams are registered at the pins. The register port has ``10 - 4.5`` ns
+each way and is not critical. Table 9 lists the paths that set the pipeline.
+
+.. list-table:: Table 9. Paths that set the pipeline
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Path
+     - Treatment
+   * - SRAM read to engine
+     - 218 ps, derated to 240 ps, into a register beside the macro, then one
+       stage to the row register.
+   * - Column compare and row syndrome tree
+     - Compare, mask and the 512-input tree in separate stages, no XOR tree
+       over 64 inputs in one stage.
+   * - Row decode to write-back
+     - Decoder, inversion and accumulator update each registered. The write
+       delay ``D`` stays odd.
+   * - Solver lanes
+     - One GF(2^11) general multiply a stage. The discrepancy is registered
+       and copied before it fans out to the 24 lanes.
+   * - Chien sums
+     - Coefficient update, then even and odd sums, then root test and the
+       Forney divide inputs.
+   * - Register port crossing
+     - ``set_max_delay -datapath_only`` of one destination period on the
+       synchronizer inputs, the held request fields and the read data, as
+       argued in section 8. No false path and no asynchronous clock group.
+   * - SRAM input hold
+     - The macro clock pins are hung on the tree about 60 ps ahead of the
+       flops that drive them, so the 50 ps hold needs no buffer chains on
+       the 2,404 macro inputs.
+
+Verification
+============
+
+The reference model (``model/``) is bit-exact at the block level: the same
+input words and settings give the same output words, flags and counters as
+the design, independent of timing. It implements both fields, the product
+and RS encoders, the injector, the pass schedule with its
+``COLUMN_ACCUMULATORS`` parameter, the erasure marker, the RiBM solver of
+section 5.2 (checked against a plain Berlekamp-Massey solver), the Chien
+search with the lane mask, Forney and the failure rules, and the counters.
+Its own tests check the RS decoder against injected patterns, among them
+``(f, e) = (24, 2), (30, 1), (2, 22), (46, 0)`` and ``(0, 23)``, a locator root
+at degree 1,902, and the column snapshot rule, and they run with
+``python3 -m unittest test_model`` in ``model/``. The testbench vectors in
+``tests/cases/`` are generated from the model. The testbench itself is
+written from this specification and the Willet-FEC Interface.
