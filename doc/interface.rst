@@ -485,7 +485,8 @@ Every counter is 32 bits, starts at 0 after reset, and saturates at
      - When
    * - CORRECTED_BITS
      - 1 for every bit the inner decoder inverts, row and column decodes of
-       every pass, the closing pass included, in every region of the matrix
+       every pass, the column decode of the closing pass included, in every
+       region of the matrix
      - While the block iterates
    * - CORRECTED_SYMBOLS
      - The number of nonzero error values applied to a codeword that did not

@@ -209,8 +209,8 @@ For every row of pass ``p`` the engine performs three steps in this order:
 
 When the last row of a pass has been accumulated, the accumulators are
 copied to the snapshot and cleared for the next group. The closing pass
-(``p = 3G``) performs steps 1 and 2 with the snapshot of pass ``3G - 1`` and
-accumulates nothing. A column decision therefore uses only the syndromes of
+(``p = 3G``) performs step 1 with the snapshot of pass ``3G - 1``, then
+computes the row syndrome without correcting, and accumulates nothing. A column decision therefore uses only the syndromes of
 the previous pass, never a value updated during the current one, and the
 result does not depend on the pipeline depth. The first pass of every block
 decodes no column, so no snapshot of an earlier block is ever used.
@@ -254,16 +254,17 @@ Table 3 shows the schedule for ``C = 256``.
      - none
      - Column flags of group 1, row flags
 
-Every column is decoded three times and every row ``3G + 1`` times. The
-flags that go to the drain are:
+Every column is decoded three times and every row ``3G`` times. The flags
+that go to the drain are:
 
-* Row ``r`` fails when its row decode in the closing pass finds a detected,
-  uncorrectable syndrome.
+* Row ``r`` fails when its row syndrome in the closing pass, after the column
+  decode of that pass, is not zero.
 * Column ``j`` of group ``g`` fails when its last column decode, in pass
   ``2G + g + 1``, finds a snapshot syndrome that is not zero and is not the
   check column of any row.
 
-CORRECTED_BITS counts every inversion of steps 1 and 2 in all passes.
+CORRECTED_BITS counts every inversion of steps 1 and 2 in all passes, the
+closing pass's column inversions included.
 
 Pass timing
 -----------

@@ -174,14 +174,14 @@ def decode(rows, column_accumulators=256, first_pass_snapshot=None):
                     row ^= match
                     corrected_bits += bin(match).count("1")
 
-            # row decode
+            # row decode; the closing pass only records what is left
             syndrome = row_syndrome(row)
             if syndrome:
-                if syndrome & OVERALL:
+                if closing:
+                    row_fail[row_index] = True
+                elif syndrome & OVERALL:
                     row ^= 1 << ROW_POSITION[syndrome]
                     corrected_bits += 1
-                elif closing:
-                    row_fail[row_index] = True
 
             # accumulate the current group
             if accumulate_mask:

@@ -24,7 +24,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
     exit 1
 }
 
-"$out/obj/tb" +verilator+seed+1 "$@" | tee "$out/run.log"
+"$out/obj/tb" +verilator+seed+1 +verilator+quiet "$@" | tee "$out/run.log"
 
 if grep -q "BENCH FAIL" "$out/run.log" || ! tail -1 "$out/run.log" | grep -q "BENCH PASS"; then
     echo "unit $unit: FAIL"

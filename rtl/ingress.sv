@@ -1,0 +1,259 @@
+// ---------------------------------------------------------------------------
+// ingress.sv : input framing, error injector and row assembly
+// ---------------------------------------------------------------------------
+module ingress (
+    input  logic         clk,
+    input  logic         reset,
+    input  logic         test_enable,
+
+    // Stream in
+    input  logic [63:0]  in_data,
+    input  logic         in_valid,
+    input  logic         in_start,
+    output logic         in_ready,
+
+    // Register file
+    input  logic [1:0]   inject_mode,
+    input  logic [15:0]  inject_threshold,
+    input  logic [5:0]   burst_length_m1,
+    input  logic [31:0]  inject_seed,
+    input  logic         inject_seed_load,
+    output logic [6:0]   injected_bits_inc,
+    output logic         start_missing_event,
+    output logic         start_early_event,
+
+    // Block writer
+    input  logic [9:0]   write_limit,
+    output logic         row_valid,
+    output logic [8:0]   row_index,
+    output logic [511:0] row_data
+);
+
+    localparam logic [1:0] MODE_OFF    = 2'd0;
+    localparam logic [1:0] MODE_RANDOM = 2'd1;
+    localparam logic [1:0] MODE_BURST  = 2'd2;
+
+    // -----------------------------------------------------------------------
+    // Framing
+    // -----------------------------------------------------------------------
+    logic       accept;
+    logic       in_block;
+    logic [8:0] block_row;
+    logic [2:0] block_word;
+    logic       row_ends;
+    logic       block_ends;
+    logic       word_taken;
+    logic [8:0] word_row;
+    logic [2:0] word_index;
+
+    // The stream inputs arrive late in the cycle, so they only select among
+    // values prepared from registers.
+    assign row_ends   = block_word == 3'd7;
+    assign block_ends = row_ends & (block_row == 9'd509);
+    assign accept     = in_valid & in_ready;
+    assign word_taken = accept & (in_start | in_block);
+    assign word_row   = block_row & {9{~in_start}};
+    assign word_index = block_word & {3{~in_start}};
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            in_block            <= 1'b0;
+            block_row           <= '0;
+            block_word          <= '0;
+            start_missing_event <= 1'b0;
+            start_early_event   <= 1'b0;
+        end else begin
+            start_missing_event <= accept & ~in_start & ~in_block;
+            start_early_event   <= accept & in_start & in_block;
+            if (word_taken) begin
+                if (in_start) begin
+                    in_block   <= 1'b1;
+                    block_row  <= 9'd0;
+                    block_word <= 3'd1;
+                end else begin
+                    in_block   <= ~block_ends;
+                    block_row  <= row_ends ? block_row + 1'b1 : block_row;
+                    block_word <= block_word + 1'b1;
+                end
+            end
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Injector LFSR and event decision
+    // -----------------------------------------------------------------------
+    logic [31:0] lfsr;
+    logic [31:0] lfsr_stepped;
+    logic [6:0]  burst_length;
+    logic [6:0]  burst_end;
+
+    assign lfsr_stepped = lfsr[0] ? ({1'b0, lfsr[31:1]} ^ 32'h80200003) : {1'b0, lfsr[31:1]};
+    assign burst_length = 7'(burst_length_m1) + 7'd1;
+    assign burst_end    = 7'(lfsr_stepped[21:16]) + burst_length;
+
+    // A seed load replaces the step of a word taken in the same cycle, which
+    // still uses the old state for its own decision.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            lfsr <= 32'd1;
+        end else if (inject_seed_load) begin
+            lfsr <= (inject_seed == 32'd0) ? 32'd1 : inject_seed;
+        end else if (word_taken && inject_mode != MODE_OFF) begin
+            lfsr <= lfsr_stepped;
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Stage 1: accepted word
+    // -----------------------------------------------------------------------
+    logic        word_valid;
+    logic [63:0] word_data;
+    logic [2:0]  word_slot;
+    logic [8:0]  word_block_row;
+    logic [1:0]  word_mode;
+    logic        word_event;
+    logic [5:0]  word_position;
+    logic [6:0]  word_burst_end;
+    logic [6:0]  word_burst_bits;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            word_valid <= 1'b0;
+        end else begin
+            word_valid <= word_taken;
+        end
+        word_data       <= in_data;
+        word_slot       <= word_index;
+        word_block_row  <= word_row;
+        word_mode       <= inject_mode;
+        word_event      <= lfsr_stepped[15:0] < inject_threshold;
+        word_position   <= lfsr_stepped[21:16];
+        word_burst_end  <= burst_end;
+        word_burst_bits <= (burst_end > 7'd64) ? 7'd64 - 7'(lfsr_stepped[21:16]) : burst_length;
+    end
+
+    // -----------------------------------------------------------------------
+    // Stage 2: inversion mask and row assembly
+    // -----------------------------------------------------------------------
+    logic [6:0]  burst_remaining;
+    logic        burst_running;
+    logic [63:0] inject_mask;
+    logic [6:0]  inject_count;
+    logic [6:0]  remaining_next;
+
+    assign burst_running = burst_remaining != 7'd0;
+
+    // A burst carries at most 63 bits into the next word, so a running burst
+    // always ends within the word that follows its start.
+    always_comb begin
+        inject_mask    = '0;
+        inject_count   = '0;
+        remaining_next = '0;
+        if (word_mode == MODE_RANDOM) begin
+            if (word_event) begin
+                inject_mask[word_position] = 1'b1;
+                inject_count               = 7'd1;
+            end
+        end else if (word_mode == MODE_BURST) begin
+            if (burst_running) begin
+                for (int b = 0; b < 64; b++) begin
+                    inject_mask[b] = 7'(b) < burst_remaining;
+                end
+                inject_count = burst_remaining;
+            end else if (word_event) begin
+                for (int b = 0; b < 64; b++) begin
+                    inject_mask[b] = (6'(b) >= word_position) & (7'(b) < word_burst_end);
+                end
+                inject_count = word_burst_bits;
+                if (word_burst_end > 7'd64) begin
+                    remaining_next = word_burst_end - 7'd64;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            burst_remaining   <= '0;
+            injected_bits_inc <= '0;
+        end else if (word_valid) begin
+            burst_remaining   <= remaining_next;
+            injected_bits_inc <= inject_count;
+        end else begin
+            injected_bits_inc <= '0;
+        end
+    end
+
+    for (genvar w = 0; w < 8; w++) begin : gen_slot
+        logic        slot_clk;
+        logic [63:0] slot;
+
+        clock_gate u_slot_gate (
+            .clk         (clk),
+            .enable      (word_valid & (word_slot == 3'(w))),
+            .test_enable (test_enable),
+            .reset       (reset),
+            .gated_clk   (slot_clk)
+        );
+
+        always_ff @(posedge slot_clk) begin
+            slot <= word_data ^ inject_mask;
+        end
+
+        assign row_data[64*w +: 64] = slot;
+    end
+
+    // -----------------------------------------------------------------------
+    // Completed row and input flow
+    // -----------------------------------------------------------------------
+    logic row_full;
+    logic row_permitted;
+    logic row_completes;
+    logic row_waits;
+    logic waiting_row_permitted;
+    logic next_row_permitted;
+    logic taken_row_ends;
+
+    assign row_completes = word_valid & (word_slot == 3'd7);
+    assign row_valid     = row_full & row_permitted;
+
+    // A word taken now lands in its slot one cycle later. It is taken only if
+    // the completed row still waiting for the writer by then is sure to be
+    // written first. The limit only grows within a block, so a row permitted
+    // now is written in the cycle it is offered.
+    assign row_waits             = (row_full & ~row_valid) | row_completes;
+    assign waiting_row_permitted = 10'(row_completes ? word_block_row : row_index) < write_limit;
+    assign next_row_permitted    = 10'(block_row) < write_limit;
+    assign taken_row_ends        = accept & ~in_start & in_block & row_ends;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            row_full      <= 1'b0;
+            row_permitted <= 1'b0;
+            in_ready      <= 1'b0;
+        end else begin
+            if (row_completes) begin
+                row_full <= 1'b1;
+            end else if (row_valid) begin
+                row_full <= 1'b0;
+            end
+            row_permitted <= waiting_row_permitted;
+            if (row_waits) begin
+                in_ready <= waiting_row_permitted;
+            end else begin
+                in_ready <= ~taken_row_ends | next_row_permitted;
+            end
+        end
+        if (row_completes) begin
+            row_index <= word_block_row;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!reset) begin
+            assert (!(row_completes && row_full && !row_valid))
+            else $error("ingress: row completed over a row not yet written");
+        end
+    end
+
+endmodule

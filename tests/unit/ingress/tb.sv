@@ -1,0 +1,347 @@
+// ---------------------------------------------------------------------------
+// tb.sv : ingress bench, framing, injector and row flow
+// ---------------------------------------------------------------------------
+module tb;
+    timeunit 1ns;
+    timeprecision 1ps;
+
+    localparam int WORDS_TO_SEND = 45000;
+    localparam int TIMEOUT       = 400000;
+
+    // -----------------------------------------------------------------------
+    // Clock, reset and unit under test
+    // -----------------------------------------------------------------------
+    logic clk = 1'b0;
+    logic reset = 1'b1;
+
+    always #0.5 clk = ~clk;
+
+    logic [63:0]  in_data;
+    logic         in_valid;
+    logic         in_start;
+    logic         in_ready;
+    logic [1:0]   inject_mode;
+    logic [15:0]  inject_threshold;
+    logic [5:0]   burst_length_m1;
+    logic [31:0]  inject_seed;
+    logic         inject_seed_load;
+    logic [6:0]   injected_bits_inc;
+    logic         start_missing_event;
+    logic         start_early_event;
+    logic [9:0]   write_limit;
+    logic         row_valid;
+    logic [8:0]   row_index;
+    logic [511:0] row_data;
+
+    ingress u_ingress (
+        .clk                 (clk),
+        .reset               (reset),
+        .test_enable         (1'b0),
+        .in_data             (in_data),
+        .in_valid            (in_valid),
+        .in_start            (in_start),
+        .in_ready            (in_ready),
+        .inject_mode         (inject_mode),
+        .inject_threshold    (inject_threshold),
+        .burst_length_m1     (burst_length_m1),
+        .inject_seed         (inject_seed),
+        .inject_seed_load    (inject_seed_load),
+        .injected_bits_inc   (injected_bits_inc),
+        .start_missing_event (start_missing_event),
+        .start_early_event   (start_early_event),
+        .write_limit         (write_limit),
+        .row_valid           (row_valid),
+        .row_index           (row_index),
+        .row_data            (row_data)
+    );
+
+    int errors = 0;
+
+    function automatic void fail(string message);
+        errors++;
+        if (errors <= 20) begin
+            $display("BENCH FAIL: %s", message);
+        end
+    endfunction
+
+    // -----------------------------------------------------------------------
+    // Injector and framing model, one step per clock edge
+    // -----------------------------------------------------------------------
+    logic [31:0]  model_state     = 32'd1;
+    int           model_remaining = 0;
+    logic         model_in_block  = 1'b0;
+    int           model_word      = 0;
+    logic [511:0] model_row;
+    int           model_missing   = 0;
+    int           model_early     = 0;
+    longint       model_injected  = 0;
+    int           model_bursts    = 0;
+    int           model_carries   = 0;
+    int           model_random    = 0;
+    int           model_seed_hits = 0;
+
+    typedef struct {
+        int           row;
+        logic [511:0] data;
+    } row_entry_t;
+
+    row_entry_t expected_rows[$];
+    int         expected_counts[$];
+
+    function automatic logic [31:0] lfsr_step(logic [31:0] state);
+        return state[0] ? ((state >> 1) ^ 32'h8020_0003) : (state >> 1);
+    endfunction
+
+    function automatic void model_edge();
+        logic        accept;
+        logic        block_word;
+        logic [31:0] stepped;
+        logic [63:0] mask;
+        int          burst;
+        int          count;
+
+        accept     = in_valid & in_ready;
+        block_word = accept & (in_start | model_in_block);
+        stepped    = (inject_mode != 2'd0) ? lfsr_step(model_state) : model_state;
+
+        if (accept && !in_start && !model_in_block) begin
+            model_missing++;
+        end
+        if (accept && in_start && model_in_block) begin
+            model_early++;
+        end
+
+        if (block_word) begin
+            if (in_start) begin
+                model_word = 0;
+            end
+            mask  = '0;
+            burst = int'(burst_length_m1) + 1;
+            if (inject_mode == 2'd1) begin
+                if (stepped[15:0] < inject_threshold) begin
+                    mask[stepped[21:16]] = 1'b1;
+                    model_random++;
+                end
+            end else if (inject_mode == 2'd2) begin
+                if (model_remaining > 0) begin
+                    for (int b = 0; b < 64 && model_remaining > 0; b++) begin
+                        mask[b] = 1'b1;
+                        model_remaining--;
+                    end
+                    model_carries++;
+                end else if (stepped[15:0] < inject_threshold) begin
+                    model_remaining = burst;
+                    for (int b = int'(stepped[21:16]); b < 64 && model_remaining > 0; b++) begin
+                        mask[b] = 1'b1;
+                        model_remaining--;
+                    end
+                    model_bursts++;
+                end
+            end else begin
+                model_remaining = 0;
+            end
+            count = $countones(mask);
+            model_injected += count;
+            if (count != 0) begin
+                expected_counts.push_back(count);
+            end
+
+            model_row[64 * (model_word % 8) +: 64] = in_data ^ mask;
+            if (model_word % 8 == 7) begin
+                row_entry_t entry;
+                entry.row  = model_word / 8;
+                entry.data = model_row;
+                expected_rows.push_back(entry);
+            end
+            model_word++;
+            model_in_block = model_word < 4080;
+        end
+
+        if (inject_seed_load) begin
+            model_state = (inject_seed == 32'd0) ? 32'd1 : inject_seed;
+            if (block_word) begin
+                model_seed_hits++;
+            end
+        end else if (block_word) begin
+            model_state = stepped;
+        end
+    endfunction
+
+    // -----------------------------------------------------------------------
+    // Source: blocks with missing, early and late starts
+    // -----------------------------------------------------------------------
+    int     sent_words   = 0;
+    int     source_word  = 0;
+    int     extra_words  = 0;
+    longint cycle        = 0;
+
+    always_ff @(posedge clk) begin
+        cycle <= cycle + 1;
+        if (!reset) begin
+            model_edge();
+        end
+
+        if (reset) begin
+            in_valid <= 1'b0;
+            in_start <= 1'b0;
+            in_data  <= '0;
+        end else if (!in_valid || in_ready) begin
+            // New word, or none
+            if (in_valid) begin
+                sent_words <= sent_words + 1;
+            end
+            if (sent_words >= WORDS_TO_SEND || $urandom_range(6, 0) == 0) begin
+                in_valid <= 1'b0;
+                in_data  <= 'x;
+                in_start <= 1'bx;
+            end else begin
+                int word;
+                word = source_word;
+                in_valid <= 1'b1;
+                in_data  <= {$urandom(), $urandom()};
+                if (extra_words > 0) begin
+                    extra_words <= extra_words - 1;
+                    in_start    <= 1'b0;
+                end else begin
+                    if (word > 0 && $urandom_range(7999, 0) == 0) begin
+                        word = 0;
+                    end
+                    in_start    <= word == 0;
+                    source_word <= (word == 4079) ? 0 : word + 1;
+                    if (word == 4079 && $urandom_range(2, 0) == 0) begin
+                        extra_words <= $urandom_range(5, 1);
+                    end
+                end
+            end
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Register settings, changed at random edges
+    // -----------------------------------------------------------------------
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            inject_mode      <= 2'd0;
+            inject_threshold <= 16'd0;
+            burst_length_m1  <= 6'd0;
+            inject_seed      <= 32'd1;
+            inject_seed_load <= 1'b0;
+        end else begin
+            if ($urandom_range(1999, 0) == 0) begin
+                inject_mode      <= 2'($urandom_range(3, 0));
+                inject_threshold <= 16'($urandom_range(16'hFFFF, 0));
+                burst_length_m1  <= 6'($urandom_range(63, 0));
+            end
+            inject_seed_load <= $urandom_range(999, 0) == 0;
+            inject_seed      <= ($urandom_range(3, 0) == 0) ? 32'd0 : $urandom();
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Writer stand-in: the limit grows row by row and restarts per block
+    // -----------------------------------------------------------------------
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            write_limit <= '0;
+        end else if (row_valid && row_index == 9'd509) begin
+            write_limit <= '0;
+        end else if (write_limit < 10'd510 && $urandom_range(7, 0) == 0) begin
+            write_limit <= write_limit + 1'b1;
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Output checks
+    // -----------------------------------------------------------------------
+    int     rows_written  = 0;
+    int     missing_seen  = 0;
+    int     early_seen    = 0;
+    longint injected_seen = 0;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            if (in_ready) begin
+                fail("in_ready high in reset");
+            end
+        end else begin
+            if (row_valid) begin
+                if (10'(row_index) >= write_limit) begin
+                    fail($sformatf("row %0d written with limit %0d", row_index, write_limit));
+                end
+                if (expected_rows.size() == 0) begin
+                    fail($sformatf("row %0d written, none expected", row_index));
+                end else begin
+                    row_entry_t entry;
+                    entry = expected_rows.pop_front();
+                    if (entry.row != int'(row_index) || entry.data != row_data) begin
+                        fail($sformatf("row %0d written, expected row %0d, data %s", row_index,
+                                       entry.row, (entry.data == row_data) ? "equal" : "differs"));
+                    end
+                end
+                rows_written++;
+            end
+            if (injected_bits_inc != 7'd0) begin
+                injected_seen += injected_bits_inc;
+                if (expected_counts.size() == 0) begin
+                    fail("injected bits without an injected word");
+                end else if (expected_counts.pop_front() != int'(injected_bits_inc)) begin
+                    fail("injected bit count of a word differs");
+                end
+            end
+            missing_seen += int'(start_missing_event);
+            early_seen   += int'(start_early_event);
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Run
+    // -----------------------------------------------------------------------
+    logic finished = 1'b0;
+
+    initial begin
+        repeat (4) @(posedge clk);
+        reset <= 1'b0;
+        fork
+            wait (sent_words >= WORDS_TO_SEND);
+            begin
+                repeat (TIMEOUT) @(posedge clk);
+                fail("timeout");
+            end
+        join_any
+        repeat (3000) @(posedge clk);
+
+        if (expected_rows.size() != 0) begin
+            fail($sformatf("%0d completed rows never written", expected_rows.size()));
+        end
+        if (missing_seen != model_missing || early_seen != model_early) begin
+            fail($sformatf("start events: missing %0d/%0d, early %0d/%0d",
+                           missing_seen, model_missing, early_seen, model_early));
+        end
+        if (injected_seen != model_injected) begin
+            fail($sformatf("injected bits %0d, model %0d", injected_seen, model_injected));
+        end
+        if (model_missing == 0 || model_early == 0 || model_bursts == 0 || model_carries == 0
+            || model_random == 0 || model_seed_hits == 0) begin
+            fail("a case was not reached");
+        end
+        $display("%0d rows written, %0d missing and %0d early starts", rows_written, model_missing, model_early);
+        $display("%0d random bits, %0d bursts, %0d carried, %0d seed loads on a taken word",
+                 model_random, model_bursts, model_carries, model_seed_hits);
+        $display("%0d bits injected", model_injected);
+        finished = 1'b1;
+        $finish;
+    end
+
+    // The verdict is printed last, after the simulator's own finish line.
+    final begin
+        if (!finished) begin
+            fail("simulation ended early");
+        end
+        if (errors == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL: %0d errors", errors);
+        end
+    end
+
+endmodule
