@@ -411,6 +411,11 @@ Table 5 gives the map. Addresses are word addresses. Unlisted addresses read
      - RO, write 1 to clear
      - 0x00000000
      - [0] start_missing, [1] start_early
+   * - 0x05
+     - DELAY_LINE_PEAK
+     - RO, write restarts
+     - 0x00000000
+     - [7:0] highest delay-line occupancy in rows
    * - 0x08
      - CORRECTED_BITS
      - RO, write clears
@@ -467,7 +472,9 @@ The fields of CONTROL and STATUS are given in Table 6.
      - Sticky. Set when a start arrives inside a block.
 
 A write of any value to a counter clears it. A write to STATUS clears the
-bits written as 1. A write to ID is ignored. INJECT_SEED reads back exactly
+bits written as 1. DELAY_LINE_PEAK holds the highest number of rows held in
+the delay line (0 to 128) since reset. A write of any value restarts it from
+the occupancy of that cycle. A write to ID is ignored. INJECT_SEED reads back exactly
 the value written, 0 included, even though 0 loads the LFSR with 1.
 
 Counters
