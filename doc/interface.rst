@@ -567,8 +567,11 @@ Resets
 Each reset is asynchronous at its pin and passes a two-flop synchronizer in
 its own domain. The logic behind it enters reset within three rising edges
 of its clock after the pin falls and leaves it within three rising edges
-after the pin rises. Each reset must be held low for at least three cycles
-of its own clock. Table 9 states what each reset alone does.
+after the pin rises. ``reg_rst_n`` must be held low for at least three
+``reg_clk`` cycles. ``rst_n`` must be held low for at least 40 ns (four
+``reg_clk`` cycles), because the register port can only tell an access that
+was performed before a shorter core reset from one that was not. Table 9
+states what each reset alone does.
 
 .. list-table:: Table 9. Effect of each reset alone
    :header-rows: 1

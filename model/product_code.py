@@ -133,7 +133,7 @@ class ProductResult:
         self.snapshot = snapshot
 
 
-def decode(rows, column_accumulators=256, first_pass_snapshot=None):
+def decode(rows, column_accumulators=192, first_pass_snapshot=None):
     """Run 3G accumulating passes and the closing pass on one block.
 
     first_pass_snapshot, when given, is applied in the first pass as if it

@@ -135,7 +135,7 @@ class ProductCodeTest(unittest.TestCase):
         # last snapshot still holds a correctable syndrome
         damaged = list(self.rows)
         for row in (5, 9, 40):
-            damaged[row] ^= (1 << 100) | (1 << 300)
+            damaged[row] ^= (1 << 100) | (1 << 450)
         failing = product_code.decode(damaged)
         self.assertTrue(any(failing.row_fail))
         clean = product_code.decode(self.rows)

@@ -176,7 +176,7 @@ def word_flags(failed):
     return flags
 
 
-def decode_block(rows, column_accumulators=256, first_pass_snapshot=None,
+def decode_block(rows, column_accumulators=192, first_pass_snapshot=None,
                  last_position=reed_solomon.LENGTH - 1):
     inner = product_code.decode(rows, column_accumulators, first_pass_snapshot)
     bits = info_string(inner.rows)
@@ -208,7 +208,7 @@ def erasure_locators(marks):
 # ---------------------------------------------------------------------------
 
 class Willet:
-    def __init__(self, column_accumulators=256):
+    def __init__(self, column_accumulators=192):
         self.column_accumulators = column_accumulators
         self.reset()
 
