@@ -5,6 +5,7 @@
 SHELL       := /bin/bash
 PYTHON      ?= python3
 SIGNOFF_CFG := signoff/willet_fec.toml
+SIGNOFF_JOBS ?= 12
 UNITS       := $(notdir $(patsubst %/,%,$(dir $(wildcard tests/unit/*/files.f))))
 
 .PHONY: all test ci unit model-test cases-check bench mutants coverage signoff clean
@@ -33,13 +34,13 @@ unit:
 	@set -e; for u in $(UNITS); do scripts/unit_test.sh $$u; done
 
 bench:
-	signoff run $(SIGNOFF_CFG) --only lock,design,bench --out build/signoff/bench
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
 
 mutants:
-	signoff run $(SIGNOFF_CFG) --only mutants --out build/signoff/mutants
+	signoff run $(SIGNOFF_CFG) --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants
 
 coverage:
-	signoff run $(SIGNOFF_CFG) --only coverage --out build/signoff/coverage
+	signoff run $(SIGNOFF_CFG) --only coverage -j $(SIGNOFF_JOBS) --out build/signoff/coverage
 
 # ---------------------------------------------------------------------------
 # Physical flow

@@ -191,7 +191,7 @@ Pass schedule
 -------------
 
 The column decoders are ``C`` syndrome accumulators of ten bits
-(``COLUMN_ACCUMULATORS``, 256 by default, 192 to 384 accepted). The 512
+(``COLUMN_ACCUMULATORS``, 192 in this design, 192 to 384 accepted). The 512
 columns fall into ``G = ceil(512 / C)`` groups, group ``g`` holding columns
 ``gC`` to ``min(512, (g + 1)C) - 1``. A pass streams rows 0 to 509 in order,
 and a block gets ``3G`` accumulating passes and one closing pass.
@@ -215,7 +215,8 @@ the previous pass, never a value updated during the current one, and the
 result does not depend on the pipeline depth. The first pass of every block
 decodes no column, so no snapshot of an earlier block is ever used.
 
-Table 3 shows the schedule for ``C = 256``.
+Table 3 shows the schedule for ``C = 256``, where it is shortest. At ``C = 192``
+(``G = 3``) the groups rotate through 0, 1 and 2 in the same way over ten passes.
 
 .. list-table:: Table 3. Pass schedule at C = 256 (G = 2)
    :header-rows: 1
@@ -396,50 +397,77 @@ carries its ``out_uncorrectable`` flag from the first cycle it is offered.
 Cycle budget
 ============
 
-The budget of Table 4 assumes ``C = 256`` where it matters. The block period
+Table 4 gives the plan's budget beside the figures measured in simulation. The block period
 is ``261,120 / 48 = 5,440`` cycles, and the codeword period ``tau`` is at most
 ``5,440 / 12 = 453`` cycles.
 
 .. list-table:: Table 4. Cycle budget for one block
    :header-rows: 1
-   :widths: 34 14 52
+   :widths: 30 12 12 46
 
    * - Item
-     - Cycles
+     - Plan
+     - Measured
      - Derivation
    * - Block period, required
      - 5,440
+     -
      - 261,120 bits at 48 bits a cycle
    * - Pass
      - 520
-     - 510 rows plus a fill ``F`` of about 10, even
+     - 516
+     - 510 rows plus the engine fill, padded to an even count
    * - Iterate phase, ``C = 256``
      - 3,640
-     - ``3G + 1 = 7`` passes of 520
+     - 3,616
+     - ``3G + 1 = 7`` passes
    * - Iterate phase, ``C = 192``
      - 5,200
-     - ``3G + 1 = 10`` passes of 520
+     - 5,164
+     - ``3G + 1 = 10`` passes
    * - Ingress, one block
      - 4,080
+     -
      - 4,080 words, one a cycle
    * - Drain and output, one block
      - 4,080
+     - 4,091
      - 510 rows, one in eight cycles
    * - Key equation, one codeword
      - about 250
-     - 46 steps of 4 cycles, load and unload
+     - 189
+     - 4 load cycles, 46 steps of 4 cycles, hand-over
    * - Chien and Forney, one codeword
      - about 396
+     - 387 to 395
      - ``ceil(1,901 / 5) = 381`` cycles, load and flush
-   * - Outer decoder, one block
-     - about 4,752
-     - 12 codewords at the Chien rate, the solver overlapped
+   * - Block period, sustained run, ``C = 256``
+     -
+     - 4,645
+     - The outer decoder sets the rate
+   * - Block period, sustained run, ``C = 192``
+     -
+     - 5,169
+     - The iterate phase sets the rate
 
-The slowest stage at ``C = 256`` is the outer decoder, so a block leaves
-about every 4,752 cycles, 688 cycles (13%) inside the requirement. At
-``C = 192`` the iterate phase of 5,200 cycles sets the rate, and the margin
-shrinks to about 230 cycles (4%). Any ``C`` from 256 to 384 gives ``G = 2``,
-so a value above 256 adds accumulators without saving a pass.
+The unit figures come from the unit testbenches and the block periods from
+the workload run of the top-level testbench. At ``C = 256`` the outer decoder
+is the slowest stage and a block leaves every 4,645 cycles. At ``C = 192`` the
+iterate phase sets the rate, 5,169 cycles, 271 cycles (5%) inside the
+requirement. Any ``C`` from 256 to 384 gives ``G = 2``, so a value above 256
+adds accumulators without saving a pass.
+
+Choice of C
+-----------
+
+The first synthesis counted 128,697 cells at ``C = 256`` and 123,031 at
+``C = 192`` (run record R01), both far above the 50,000-cell estimate of the
+requirements and the 77,000 of the plan. Both values hold the block period
+in the sustained run, so ``C = 192`` is used, as the accepted value nearest
+the estimate. The planned size is corrected to the synthesized count. The
+excess over the plan lies mostly in pipeline registers that the 1.111 ns
+clock needs (about 25,500 flip-flops) and in the outer decoder, whose solver
+carries two general multipliers in each of its 24 lanes.
 
 The delay line holds 128 rows. A codeword spans ``20,911 / 502``, about 42
 rows. Its first row waits for the rest of the codeword (``tau``), the solver

@@ -1,0 +1,108 @@
+# ---------------------------------------------------------------------------
+# flow.mk : make targets from RTL to the placed design
+# ---------------------------------------------------------------------------
+
+# ===========================================================================
+# Settings
+# ===========================================================================
+PROJECT_DIR  := $(abspath .)
+RTL_DIR      ?= rtl
+FLOW_BUILD   ?= build/willet_fec
+KIT_DIR      := build/kit
+FLOW_THREADS ?= 8
+
+ORFS_WORK    := $(abspath $(FLOW_BUILD))/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/willet_fec/base
+
+# The platform writes DONT_USE_CELLS itself, so the list goes on the command line. DFFHQx4 has no scan twin.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+            DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+            PROJECT_DIR=$(PROJECT_DIR) RTL_DIR=$(abspath $(RTL_DIR)) \
+            PLATFORM_DIR=$(abspath $(KIT_DIR))/asap7 WORK_HOME=$(ORFS_WORK) \
+            NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(SYNTH_DONT_USE)"
+
+# Each stage runs in its own OpenROAD session and keeps its log under logs/. Arguments: environment,
+# script, log name. The recipes need bash for PIPESTATUS.
+STAGE = FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
+
+define run_stage
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(1) $(STAGE) flow/scripts/$(2).tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(3).log; exit $${PIPESTATUS[0]}
+endef
+
+FLOW_TCL  := flow/scripts/settings.tcl flow/scripts/util.tcl
+SDC_FILES := flow/constraints/func.sdc flow/constraints/shift.sdc flow/constraints/common.sdc
+
+.PHONY: kit check-kit synth floorplan place early check-floorplan feed-points
+
+# ===========================================================================
+# Seven-layer kit
+# ===========================================================================
+kit: $(KIT_DIR)/asap7_tech_1x_201209.lef
+
+$(KIT_DIR)/asap7_tech_1x_201209.lef: flow/stack/cut_stack.py
+	python3 flow/stack/cut_stack.py --out $(KIT_DIR)
+
+check-kit: kit
+	python3 flow/stack/check_stack.py --out $(KIT_DIR)
+
+# ===========================================================================
+# Synthesis
+# ===========================================================================
+synth: $(FLOW_BUILD)/1_synth.odb
+
+$(FLOW_BUILD)/1_synth.odb: $(wildcard $(RTL_DIR)/*.sv) flow/config.mk $(SDC_FILES) | check-kit
+	@mkdir -p $(FLOW_BUILD)
+	$(ORFS_MAKE) synth
+	$(ORFS_MAKE) vars
+	cp $(ORFS_WORK)/objects/asap7/willet_fec/base/vars.tcl $(FLOW_BUILD)/orfs_vars.tcl
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/1_synth.odb $(FLOW_BUILD)/
+
+# ===========================================================================
+# Floorplan, macros, pins, grid and taps
+# ===========================================================================
+floorplan: $(FLOW_BUILD)/2_taps.odb
+
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_synth.odb flow/scripts/2_floorplan.tcl $(FLOW_TCL)
+	$(call run_stage,,2_floorplan,2_floorplan)
+
+$(FLOW_BUILD)/2_macros.odb: $(FLOW_BUILD)/2_floorplan.odb flow/scripts/2_macros.tcl $(FLOW_TCL)
+	$(call run_stage,,2_macros,2_macros)
+
+$(FLOW_BUILD)/2_pins.odb: $(FLOW_BUILD)/2_macros.odb flow/scripts/2_pins.tcl flow/scripts/pin_order.tcl $(FLOW_TCL)
+	$(call run_stage,,2_pins,2_pins)
+
+$(FLOW_BUILD)/2_pdn.odb: $(FLOW_BUILD)/2_pins.odb flow/scripts/2_pdn.tcl $(FLOW_TCL)
+	$(call run_stage,,2_pdn,2_pdn)
+
+$(FLOW_BUILD)/2_taps.odb: $(FLOW_BUILD)/2_pdn.odb flow/scripts/2_taps.tcl $(FLOW_TCL)
+	$(call run_stage,,2_taps,2_taps)
+
+# ===========================================================================
+# Scan, placement and the placed timing report
+# ===========================================================================
+place: $(FLOW_BUILD)/3_place_func.rpt $(FLOW_BUILD)/3_place_shift.rpt
+
+$(FLOW_BUILD)/3_scan.odb: $(FLOW_BUILD)/2_taps.odb flow/scripts/3_scan.tcl $(FLOW_TCL)
+	$(call run_stage,,3_scan,3_scan)
+
+$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_scan.odb flow/scripts/3_place.tcl flow/scripts/scan_stitch.tcl \
+                           flow/scripts/place_checks.tcl $(FLOW_TCL) $(SDC_FILES)
+	$(call run_stage,,3_place,3_place)
+
+$(FLOW_BUILD)/3_place_%.rpt: $(FLOW_BUILD)/3_place.odb flow/scripts/3_report.tcl $(SDC_FILES)
+	$(call run_stage,REPORT_MODE=$* QT_QPA_PLATFORM=offscreen,3_report,3_report_$*)
+
+# ===========================================================================
+# Checks on the placed design
+# ===========================================================================
+early: $(FLOW_BUILD)/3_place.odb
+	signoff run signoff/willet_fec.toml --early $(FLOW_BUILD)/3_place.odb --out build/signoff/willet_fec.early
+
+check-floorplan: $(FLOW_BUILD)/3_place.odb
+	FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+feed-points: $(FLOW_BUILD)/2_pdn.odb
+	FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) openroad -no_init -no_splash -exit scripts/feed_points.tcl

@@ -1,0 +1,46 @@
+# ---------------------------------------------------------------------------
+# 3_place.tcl : timing-driven global placement and scan chains
+# ---------------------------------------------------------------------------
+source flow/scripts/util.tcl
+open_stage $build_dir/3_scan.odb
+read_constraints func
+
+# ===========================================================================
+# Global placement
+# ===========================================================================
+# Flops and clock gates keep their size until the clock tree is built, and scan_enable is left alone
+# until the stitching builds its tree. Resizing any of them makes the resizer estimate the clock and
+# scan_enable nets, tens of thousands of pins each, again after every change, which stalls it.
+set_dont_use [get_lib_cells {*/SDFH* */ICG*}]
+set_dont_touch [get_nets scan_enable]
+set start [clock seconds]
+if {$place_timing_driven} {
+    global_placement -timing_driven -timing_driven_net_reweight_overflow {30} -routability_driven -density $place_density
+} else {
+    global_placement -routability_driven -density $place_density
+}
+puts "global placement: [expr {[clock seconds] - $start}] s"
+unset_dont_touch [get_nets scan_enable]
+
+# ===========================================================================
+# Scan chains
+# ===========================================================================
+source flow/scripts/scan_stitch.tcl
+
+# ===========================================================================
+# Repair and legalization
+# ===========================================================================
+# The chains add long scan wires, so slew and load are repaired after the stitching.
+estimate_parasitics -placement
+repair_design
+puts "repair: [expr {[clock seconds] - $start}] s"
+detailed_placement
+check_placement -verbose
+global_connect
+
+# ===========================================================================
+# Checks
+# ===========================================================================
+source flow/scripts/place_checks.tcl
+
+save_stage 3_place

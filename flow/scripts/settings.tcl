@@ -1,0 +1,83 @@
+# ---------------------------------------------------------------------------
+# settings.tcl : floorplan, grid and placement settings
+# ---------------------------------------------------------------------------
+
+# ===========================================================================
+# Build
+# ===========================================================================
+set build_dir    $::env(FLOW_BUILD)
+set thread_count $::env(FLOW_THREADS)
+set orfs_vars    $build_dir/orfs_vars.tcl
+
+# Cells the flow never places. The platform's bar on SDF* and ICG* is lifted, because the scan script
+# instantiates SDFH flops and the RTL instantiates ICGx1 clock gates.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* DFFASRHQN*}
+
+# ===========================================================================
+# Floorplan
+# ===========================================================================
+# 2.16 um is 8 rows, 40 sites and 45 M4 tracks, so the core and the north-flush macros stay on all three.
+set utilization   0.48
+set aspect_ratio  1.3
+set core_margin   2.16
+set outline_grid  2.16
+
+# ===========================================================================
+# Macros
+# ===========================================================================
+set bank_channel   25.0
+set delay_channel  24.5
+set macro_halo     2.0
+set row_min_width  5.0
+
+# ===========================================================================
+# Pins
+# ===========================================================================
+set south_pin_layer  M5
+set west_pin_layer   M4
+set south_pin_pitch  1.92
+set west_pin_pitch   0.48
+set pin_corner_space 5.0
+
+# ===========================================================================
+# Power grid
+# ===========================================================================
+set rail_width      0.018
+set rail_pitch      0.54
+set m5_width        0.12
+set m5_spacing      0.072
+set m5_pitch        5.4
+set m5_offset       0.3
+set m6_width        0.288
+set m6_spacing      0.096
+set m6_pitch        5.4
+set m6_offset       0.513
+set m7_width        0.544
+set feed_pitch      40.0
+set m6_track_limit  0.20
+set m7_track_limit  0.30
+set m6_m7_cut_pitch {0.078 0.078}
+
+# ===========================================================================
+# Taps
+# ===========================================================================
+set tap_distance 25
+
+# ===========================================================================
+# Scan
+# ===========================================================================
+set scan_chains              16
+set register_chain           15
+set scan_flop_swaps          {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set asynchronous_ports       {rst_n reg_rst_n}
+set synchronizer_first_stage *sync_stage1*
+set scan_enable_buffer       BUFx4f_ASAP7_75t_R
+set scan_enable_group        32
+
+# ===========================================================================
+# Placement
+# ===========================================================================
+# Timing-driven global placement stalls in the resizer's rebuffering on this design (no progress in
+# 15 minutes), so it is off until that is cured.
+set place_density       0.60
+set place_timing_driven 0

@@ -1,0 +1,152 @@
+# ---------------------------------------------------------------------------
+# util.tcl : procedures shared by the flow stages
+# ---------------------------------------------------------------------------
+source flow/scripts/settings.tcl
+
+# ===========================================================================
+# Loading a stage
+# ===========================================================================
+proc open_stage {database} {
+    global orfs_vars thread_count dont_use_cells env
+    source $orfs_vars
+    set_thread_count $thread_count
+    read_db $database
+
+    define_corners slow fast
+    foreach file $::env(SLOW_LIB_FILES) { read_liberty -corner slow $file }
+    foreach file $::env(FAST_LIB_FILES) { read_liberty -corner fast $file }
+    source $::env(SET_RC_TCL)
+    set_dont_use $dont_use_cells
+}
+
+# Reads a mode's SDC and stops on any object or option that it fails to match.
+proc read_constraints {mode} {
+    utl::redirectStringBegin
+    read_sdc flow/constraints/$mode.sdc
+    set messages [utl::redirectStringEnd]
+    puts -nonewline $messages
+    set faults [regexp -all -inline -line {^\[WARNING STA-\d+\].*(not found|no valid objects|matches nothing).*$} $messages]
+    if {[llength $faults]} {
+        puts "FAIL: $mode.sdc names objects that do not exist:\n[join $faults \n]"
+        exit 1
+    }
+}
+
+proc save_stage {name} {
+    global build_dir
+    write_db $build_dir/$name.odb
+    puts "saved $build_dir/$name.odb"
+}
+
+# ===========================================================================
+# Queries
+# ===========================================================================
+proc block {} {
+    return [ord::get_db_block]
+}
+
+proc microns {value} {
+    return [expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+proc dbu {value} {
+    return [expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+proc snap_down {value grid} {
+    return [expr {floor($value / $grid + 1e-9) * $grid}]
+}
+
+# Macros by master and by the bank, ram and delay numbers in their instance names.
+proc find_macros {} {
+    set found {}
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} continue
+        set name [$inst getName]
+        if {[regexp {bank(\d)_ram(\d)} $name -> bank ram]} {
+            dict set found bank$bank.$ram $inst
+        } elseif {[regexp {delay_ram(\d)} $name -> ram]} {
+            dict set found delay.$ram $inst
+        } else {
+            puts "FAIL: macro $name ([$master getName]) is not a bank or delay-line RAM"
+            exit 1
+        }
+    }
+    return $found
+}
+
+proc count_cells {} {
+    set cells 0
+    set slvt 0
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} continue
+        if {[string match TAPCELL* [$master getName]]} continue
+        incr cells
+        if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+    }
+    return [list $cells $slvt]
+}
+
+proc report_cell_share {} {
+    lassign [count_cells] cells slvt
+    puts [format "cells %d, SLVT %d (%.1f%% of cells, limit 32%%)" $cells $slvt [expr {100.0 * $slvt / max($cells, 1)}]]
+}
+
+# ===========================================================================
+# Scan tracing
+# ===========================================================================
+# The clock port behind a clock pin, through clock gates, buffers and inverters.
+proc clock_source {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[llength [single_input $inst]]} {
+            set net [[single_input $inst] getNet]
+        } else {
+            break
+        }
+    }
+    return ""
+}
+
+# The one signal input of a buffer or inverter, else nothing.
+proc single_input {inst} {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        if {[$iterm isInputSignal]} { lappend inputs $iterm }
+    }
+    if {[llength $inputs] == 1} { return [lindex $inputs 0] }
+    return {}
+}
+
+# A flop may not end a scan chain if it is a first synchronizer stage by name, or if its D input comes
+# straight from an asynchronous port or a flop of another domain, through buffers and inverters at most.
+proc chain_end_barred {flop domain} {
+    global asynchronous_ports synchronizer_first_stage
+    if {[string match $synchronizer_first_stage [$flop getName]]} { return 1 }
+    set net [[$flop findITerm D] getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [expr {[$bterm getName] in $asynchronous_ports}] }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return 0 }
+        set inst [$driver getInst]
+        if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+            return [expr {[clock_source [$inst findITerm CLK]] ne $domain}]
+        }
+        set input [single_input $inst]
+        if {![llength $input]} { return 0 }
+        set net [$input getNet]
+    }
+    return 0
+}
+

@@ -1,0 +1,30 @@
+====
+Runs
+====
+
+Each row is one run of the flow on the full design. Slack figures are from
+the flow's own timing report at the stage reached (SS corner, 5% derates,
+33 ps setup uncertainty), not from ``signoff``. A record of each run that
+decided something stands beside this table.
+
+.. list-table:: Table 1. Runs
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS func (ps)
+     - TNS func (ns)
+     - Worst hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - R01
+     - e939bd9
+     - synthesis, C = 256 and C = 192
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - 18,060 and 17,279
