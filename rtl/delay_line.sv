@@ -33,8 +33,9 @@ module delay_line #(
     logic [1:0]   halves_left;
     logic         row_clk;
     logic [7:0]   held_rows;
+    logic         held_full;
 
-    assign drain_ready = front_end_ready & (halves_left == 2'd0) & (held_rows != 8'(ROWS));
+    assign drain_ready = front_end_ready & (halves_left == 2'd0) & ~held_full;
     assign accept      = drain_valid & drain_ready;
 
     clock_gate u_row_gate (
@@ -72,6 +73,7 @@ module delay_line #(
         if (reset) begin
             halves_left    <= '0;
             held_rows      <= '0;
+            held_full      <= 1'b0;
             write_entry    <= '0;
             read_entry     <= '0;
             read_macro     <= 1'b0;
@@ -85,6 +87,11 @@ module delay_line #(
             end
 
             held_rows <= held_rows + {7'b0, accept} - {7'b0, row_released};
+            if (accept && !row_released) begin
+                held_full <= (held_rows == 8'(ROWS - 1));
+            end else if (row_released && !accept) begin
+                held_full <= 1'b0;
+            end
 
             if (write_go) begin
                 write_entry <= write_entry + 8'd1;

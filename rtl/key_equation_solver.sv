@@ -52,8 +52,6 @@ module key_equation_solver
     logic [5:0]  erasures;
     logic [5:0]  length;
     logic [3:0]  codeword;
-    logic        erasing;
-    logic        follow;
     logic        swap;
     gf11_t       discrepancy;
     gf11_t       scalar_a [COPIES];
@@ -66,6 +64,10 @@ module key_equation_solver
     assign loading  = (state == LOAD);
     assign running  = (state == LOAD) || (state == SOLVE);
     assign step_end = running && (phase == 2'd3);
+
+    logic        start;
+    logic        pending_erasing;
+    logic        next_swap;
 
     // -----------------------------------------------------------------------
     // Lane rings
@@ -108,6 +110,37 @@ module key_equation_solver
         gf11_t result;
         gf11_t initial_value;
         gf11_t phase_value [PHASES];
+        logic  take_initial;
+        logic  take_delta;
+        logic  take_theta;
+        logic  lane_follow;
+        logic  lane_swap;
+
+        // Each lane keeps its own copy of the step selects, so that no select
+        // register drives the whole array. The keep attribute stops synthesis
+        // from merging the copies. The operand select is one-hot.
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                take_initial <= 1'b0;
+                take_delta   <= 1'b0;
+                take_theta   <= 1'b0;
+            end else if (start) begin
+                take_initial <= 1'b1;
+                take_delta   <= 1'b0;
+                take_theta   <= 1'b0;
+            end else if (step_end) begin
+                take_initial <= 1'b0;
+                take_delta   <= pending_erasing;
+                take_theta   <= !pending_erasing;
+            end
+            if (start) begin
+                lane_follow <= 1'b1;
+            end else if (step_end) begin
+                lane_follow <= pending_erasing;
+                lane_swap   <= next_swap;
+            end
+        end
 
         // The last lane takes cell l+1 from the second slot of lane 0, which
         // still holds the old value. Cell 96 does not exist.
@@ -134,12 +167,15 @@ module key_equation_solver
         // Erasure step: d_i <- d_(i+1) + X d_i. Berlekamp-Massey step:
         // d_i <- gamma d_(i+1) + discrepancy theta_i.
         always_comb begin
-            if (loading) begin
-                operand = initial_value;
-            end else if (erasing) begin
-                operand = delta[l][0];
-            end else begin
-                operand = theta[l][0];
+            operand = 11'h000;
+            if (take_initial) begin
+                operand = operand | initial_value;
+            end
+            if (take_delta) begin
+                operand = operand | delta[l][0];
+            end
+            if (take_theta) begin
+                operand = operand | theta[l][0];
             end
         end
 
@@ -151,9 +187,9 @@ module key_equation_solver
         // Theta follows the new cells while loading and in erasure steps, and
         // takes the shifted old cells when the length changes.
         always_comb begin
-            if (follow) begin
+            if (lane_follow) begin
                 theta_tail[l] = result;
-            end else if (swap) begin
+            end else if (lane_swap) begin
                 theta_tail[l] = neighbor;
             end else begin
                 theta_tail[l] = theta[l][0];
@@ -168,13 +204,11 @@ module key_equation_solver
     // loading counts as the step before step 0. The decision for that step
     // is staged over phases 1 and 2, and only the discrepancy test is left
     // for phase 3.
-    logic       start;
     logic [5:0] next_step;
     logic [5:0] next_length;
     logic [5:0] pending_length;
     logic [6:0] reach;
     logic [5:0] swapped_length;
-    logic       pending_erasing;
     logic       pending_release;
     logic       length_allows;
     gf11_t      pending_locator;
@@ -228,6 +262,8 @@ module key_equation_solver
             pending_locator <= locator_list[next_step];
         end
     end
+
+    assign next_swap = !pending_erasing && (discrepancy != 11'h000) && length_allows;
 
     // The beat stays on the port until its last erasure locator is taken.
     assign synd_ready = step_end && pending_release;
@@ -285,16 +321,13 @@ module key_equation_solver
             discrepancy <= delta_tail[0];
         end
         if (start) begin
-            follow <= 1'b1;
             for (int c = 0; c < COPIES; c++) begin
                 scalar_a[c] <= 11'h000;
                 scalar_b[c] <= 11'h001;
             end
         end else if (step_end) begin
-            follow  <= pending_erasing;
-            erasing <= pending_erasing;
-            swap    <= !pending_erasing && (discrepancy != 11'h000) && length_allows;
-            length  <= pending_length;
+            swap   <= next_swap;
+            length <= pending_length;
             for (int c = 0; c < COPIES; c++) begin
                 scalar_b[c] <= pending_erasing ? pending_locator : discrepancy;
                 if (loading) begin

@@ -136,11 +136,12 @@ module output_stage
         intake_value    <= corr_value;
     end
 
-    // Stage 2: 11 j
+    // Stage 2: bit number
     logic        scaled_valid;
     correction_t scaled;
-    logic [3:0]  scaled_codeword;
-    logic [14:0] scaled_offset;
+    logic [14:0] intake_offset;
+
+    assign intake_offset = {intake_degree, 3'b0} + {3'b0, intake_degree, 1'b0} + {4'b0, intake_degree};
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -151,25 +152,20 @@ module output_stage
         scaled.header   <= intake_header;
         scaled.fail     <= intake_fail;
         scaled.count    <= intake_count;
-        scaled.position <= '0;
+        scaled.position <= ENTRY_BASE[intake_codeword * 18 +: 18] - {3'b0, intake_offset};
         scaled.value    <= intake_value;
-        scaled_codeword <= intake_codeword;
-        scaled_offset   <= {intake_degree, 3'b0} + {3'b0, intake_degree, 1'b0} + {4'b0, intake_degree};
     end
 
-    // Stage 3: bit number, into the queue
+    // Stage 3: into the queue
     correction_t located;
 
-    always_comb begin
-        located          = scaled;
-        located.position = ENTRY_BASE[scaled_codeword * 18 +: 18] - {3'b0, scaled_offset};
-    end
+    assign located = scaled;
 
     correction_t            queue [CORRECTION_DEPTH];
     logic [CREDIT_BITS-1:0] queue_count;
     logic [CREDIT_BITS-1:0] queue_after_pop;
-    correction_t            head;
     logic                   head_valid;
+    correction_t            head;
 
     assign head            = queue[0];
     assign head_valid      = (queue_count != '0);
@@ -261,9 +257,10 @@ module output_stage
     logic [8:0]  next_row;
     logic [2:0]  next_word;
     bit_number_t next_start;
-    logic [6:0]  next_length;
+    bit_number_t next_end;
     logic        next_first;
     logic        next_last;
+    logic [6:0]  next_length;
     logic [8:0]  after_row;
     logic [2:0]  after_word;
 
@@ -280,13 +277,15 @@ module output_stage
             next_row    <= '0;
             next_word   <= '0;
             next_start  <= '0;
+            next_end    <= 18'd64;
             next_length <= 7'd64;
             next_first  <= 1'b1;
             next_last   <= 1'b0;
         end else if (x_load) begin
             next_row    <= after_row;
             next_word   <= after_word;
-            next_start  <= next_last ? 18'd0 : next_start + 18'(next_length);
+            next_start  <= next_last ? 18'd0 : next_end;
+            next_end    <= (next_last ? 18'd0 : next_end) + 18'(word_length(after_row, after_word));
             next_length <= word_length(after_row, after_word);
             next_first  <= next_last;
             next_last   <= (after_row == 9'(LAST_ROW)) & (after_word == 3'd7);
@@ -320,9 +319,7 @@ module output_stage
     logic        complete;
     logic        output_full;
 
-    assign x_info        = x_valid & (x_length != 7'd0);
-    assign head_inside   = head.position < x_end;
-    assign header_needed = (verdicts != 4'(RS_CODEWORDS)) & (boundary < x_end);
+    assign x_info = x_valid & (x_length != 7'd0);
 
     always_comb begin
         apply       = 1'b0;
@@ -342,6 +339,71 @@ module output_stage
     assign complete       = word_done & ~output_full;
     assign x_load         = word_available & (~x_valid | complete);
     assign correction_pop = apply | take_header;
+
+    // Compares for the next cycle
+    // Both compares are registered. Every head, word end and boundary the
+    // next cycle can hold is compared here from registers, and the decisions
+    // of this cycle only pick a result.
+    bit_number_t second_position;
+    bit_number_t following_boundary;
+    logic        located_in_word;
+    logic        located_in_next_word;
+    logic        head_in_word;
+    logic        head_in_next_word;
+    logic        second_in_word;
+    logic        second_in_next_word;
+    logic        boundary_in_word;
+    logic        boundary_in_next_word;
+    logic        following_in_word;
+    logic        following_in_next_word;
+    logic        verdicts_open;
+    logic        following_open;
+    logic        head_inside_next;
+    logic        header_needed_next;
+
+    assign second_position    = queue[1].position;
+    assign following_boundary = CODEWORD_START[(verdicts + 4'd1) * 18 +: 18];
+
+    assign located_in_word        = located.position < x_end;
+    assign located_in_next_word   = located.position < next_end;
+    assign head_in_word           = head.position < x_end;
+    assign head_in_next_word      = head.position < next_end;
+    assign second_in_word         = second_position < x_end;
+    assign second_in_next_word    = second_position < next_end;
+    assign boundary_in_word       = boundary < x_end;
+    assign boundary_in_next_word  = boundary < next_end;
+    assign following_in_word      = following_boundary < x_end;
+    assign following_in_next_word = following_boundary < next_end;
+    assign verdicts_open          = verdicts != 4'(RS_CODEWORDS);
+    assign following_open         = verdicts != 4'(RS_CODEWORDS - 1);
+
+    always_comb begin
+        if (queue_after_pop == '0) begin
+            head_inside_next = x_load ? located_in_next_word : located_in_word;
+        end else if (correction_pop) begin
+            head_inside_next = x_load ? second_in_next_word : second_in_word;
+        end else begin
+            head_inside_next = x_load ? head_in_next_word : head_in_word;
+        end
+        if (take_header) begin
+            header_needed_next = following_open & (x_load ? following_in_next_word : following_in_word);
+        end else if (complete && x_last) begin
+            // A new block starts with no verdicts
+            header_needed_next = 1'b1;
+        end else begin
+            header_needed_next = verdicts_open & (x_load ? boundary_in_next_word : boundary_in_word);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            head_inside   <= 1'b0;
+            header_needed <= 1'b0;
+        end else begin
+            head_inside   <= head_inside_next;
+            header_needed <= header_needed_next;
+        end
+    end
 
     // Apply stage: the symbol is placed one cycle after its decision, and a
     // word leaving in that cycle takes the placed bits on the way out.
@@ -420,7 +482,7 @@ module output_stage
         if (x_load) begin
             x_data   <= slot_word ^ {54'b0, carry_total};
             x_start  <= next_start;
-            x_end    <= next_start + 18'(next_length);
+            x_end    <= next_end;
             x_length <= next_length;
             x_first  <= next_first;
             x_last   <= next_last;

@@ -353,6 +353,9 @@ module rs_front_end
     logic                     write_locator;
     logic                     copy;
     gf11_t                    locator;
+    logic                     list_write;
+    logic [5:0]               write_slot;
+    gf11_t                    write_value;
     gf11_t                    list [MAX_MARKS];
     logic                     list_clk;
 
@@ -407,9 +410,23 @@ module rs_front_end
         end
     end
 
+    // List writes land one cycle after the decision, so the 506 list flops
+    // are steered from flops rather than from the queue head.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            list_write <= 1'b0;
+        end else begin
+            list_write <= write_locator;
+        end
+        if (write_locator) begin
+            write_slot  <= written;
+            write_value <= locator;
+        end
+    end
+
     clock_gate u_list_gate (
         .clk         (clk),
-        .enable      (write_locator | copy),
+        .enable      (list_write | copy),
         .test_enable (test_enable),
         .reset       (reset),
         .gated_clk   (list_clk)
@@ -419,8 +436,8 @@ module rs_front_end
         for (int m = 0; m < MAX_MARKS; m++) begin
             if (reset || copy) begin
                 list[m] <= '0;
-            end else if (write_locator && written == 6'(m)) begin
-                list[m] <= locator;
+            end else if (list_write && write_slot == 6'(m)) begin
+                list[m] <= write_value;
             end
         end
     end
@@ -482,7 +499,34 @@ module rs_front_end
         return map;
     endfunction
 
+    // Each group is folded in one cycle after it leaves the queue.
+    logic                  fold_valid;
+    logic                  fold_first;
+    logic [GROUP_BITS-1:0] fold_data;
+    logic                  syndrome_clk;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            fold_valid <= 1'b0;
+        end else begin
+            fold_valid <= advance;
+        end
+        if (advance) begin
+            fold_first <= head.first;
+            fold_data  <= head.data;
+        end
+    end
+
+    clock_gate u_syndrome_gate (
+        .clk         (clk),
+        .enable      (fold_valid),
+        .test_enable (test_enable),
+        .reset       (reset),
+        .gated_clk   (syndrome_clk)
+    );
+
     gf11_t syndrome_acc [RS_PARITY];
+    gf11_t syndrome_out [RS_PARITY];
 
     for (genvar m = 0; m < RS_PARITY; m++) begin : g_syndrome
         localparam logic [11*77-1:0] MAP = syndrome_map(m);
@@ -490,17 +534,17 @@ module rs_front_end
         logic [76:0] terms;
         gf11_t       next;
 
-        assign terms = {head.first ? 11'b0 : syndrome_acc[m], head.data};
+        assign terms = {fold_first ? 11'b0 : syndrome_acc[m], fold_data};
 
         for (genvar o = 0; o < RS_SYMBOL_BITS; o++) begin : g_bit
             assign next[o] = ^(terms & MAP[o*77 +: 77]);
         end
 
-        always_ff @(posedge clk) begin
-            if (advance) begin
-                syndrome_acc[m] <= next;
-            end
+        always_ff @(posedge syndrome_clk) begin
+            syndrome_acc[m] <= next;
         end
+
+        assign syndrome_out[m] = fold_valid ? next : syndrome_acc[m];
     end
 
     // -----------------------------------------------------------------------
@@ -524,8 +568,17 @@ module rs_front_end
     // 1,000-flop load enable.
     assign copy = final_pending & ~synd_valid;
 
-    logic overflow;
-    logic beat_clk;
+    // A hand-over can meet the last fold and the last list write of its
+    // codeword, so the beat takes them from the bypass.
+    logic  overflow;
+    logic  beat_clk;
+    gf11_t locator_out [MAX_MARKS];
+
+    always_comb begin
+        for (int m = 0; m < MAX_MARKS; m++) begin
+            locator_out[m] = (list_write && write_slot == 6'(m)) ? write_value : list[m];
+        end
+    end
 
     assign overflow = (mark_total > 6'(MAX_MARKS));
 
@@ -542,8 +595,8 @@ module rs_front_end
         erasure_count    <= overflow ? 6'd0 : mark_total;
         erasure_overflow <= overflow;
         for (int m = 0; m < RS_PARITY; m++) begin
-            syndromes[m*RS_SYMBOL_BITS +: RS_SYMBOL_BITS]        <= syndrome_acc[m];
-            erasure_locators[m*RS_SYMBOL_BITS +: RS_SYMBOL_BITS] <= overflow ? 11'b0 : list[m];
+            syndromes[m*RS_SYMBOL_BITS +: RS_SYMBOL_BITS]        <= syndrome_out[m];
+            erasure_locators[m*RS_SYMBOL_BITS +: RS_SYMBOL_BITS] <= overflow ? 11'b0 : locator_out[m];
         end
     end
 
