@@ -32,7 +32,7 @@ document is named.
        ``r - L + f`` (section 5.2).
      - Model and solver unit cases at ``(f, e)`` = (24, 2), (30, 1), (2, 22),
        (46, 0), (0, 23), checked against the injected pattern.
-     - Model passed. Solver unit not yet run.
+     - Passed: model and the outer-core unit bench decode all five cases to the injected pattern.
    * - DR-2
      - Discrepancy summed after the lane updates: the next step can start
        only in cycle 6 or 7, so a codeword needs 390 to 500 cycles against
@@ -42,7 +42,7 @@ document is named.
        multiply the discrepancy array as well (section 5.2).
      - Solver unit run counting cycles at ``e = 23`` and at ``f = 46``, and
        the block period of the workload run.
-     - Not yet run
+     - Passed: every solver step took exactly 4 cycles at ``e = 23`` and at ``f = 46``. Sustained run 5,169 cycles a block.
    * - DR-3
      - An ``rst_n`` alone after a read clears the core's acknowledge toggle,
        and the next request is acknowledged with stale data. A
@@ -52,7 +52,7 @@ document is named.
        both sides. The held request fields survive ``reg_rst_n``.
      - Testbench runs with each reset alone after one and after two
        accesses, and an access in the first cycle after each reset.
-     - Not yet run
+     - Passed: testbench run ``resets`` and the register-port unit bench.
    * - DR-4
      - A counter behind a closed clock gate keeps its count, or stays
        unknown from power-up, through an ``rst_n`` alone.
@@ -60,7 +60,7 @@ document is named.
      - The clock gate opens while its domain is in reset (section 8).
      - Four-state run with clean input, and a read of every counter as the
        first access after ``rst_n``.
-     - Not yet run
+     - Testbench run ``resets`` passed. The four-state run is not yet done.
    * - DR-5
      - Eight blocks, then ``in_valid`` held low: the eighth block waits for
        a ninth refill to swap banks and never appears.
@@ -70,7 +70,7 @@ document is named.
      - One block followed by idle input, and two blocks several block
        periods apart, each with output and counters within the latency of
        the Willet-FEC Interface, section 4.3.
-     - Not yet run
+     - Passed: testbench run ``flow`` and the inner-side unit bench.
    * - DR-6
      - At the drain's full rate the delay line would hold 131 rows before
        the first verdict and about 179 later, against 128.
@@ -80,7 +80,7 @@ document is named.
      - Sustained workload at full rate and at 48 bits a cycle, with an
        assertion against a write to a full delay line and the peak
        occupancy printed.
-     - Not yet run
+     - Passed: ``workload`` and ``flow``; the delay line peaks at 128 of 128 rows and never overflows.
    * - DR-7
      - A 16.72 x 84 um delay-line macro does not fit upright in the 71 um
        south band, and turned it puts its M4 supply stripes parallel to the
@@ -90,7 +90,7 @@ document is named.
        with the engine below it (section 9.2).
      - Floorplan script, early sign-off on the placed database, and the
        floorplan check in CI.
-     - Not yet run
+     - Passed at global placement (run record R02): floorplan check and early sign-off.
    * - DR-8
      - With a write-back delay of 9 and an odd gap between passes, row 0 of
        the next pass reads pair 0 in the cycle row 508 is written to it.
@@ -99,7 +99,7 @@ document is named.
        pass's last write-back (section 4.3).
      - Wrapper assertion against a read and a write in one cycle, active
        through every pass boundary and bank move of the workload run.
-     - Not yet run
+     - Passed: the assertion never fired in any testbench or unit run; it fired on a 515-cycle pass in a mutated copy.
    * - DR-9
      - 1,901 positions at five a cycle leave lanes for 1,901 to 1,904 in the
        last cycle. A locator root at 1,902 is counted, and the codeword is
@@ -108,7 +108,7 @@ document is named.
      - The lanes beyond 1,900 are masked in the last cycle (section 5.3).
      - Model test with a root at degree 1,902, and the ``chien_1902``
        testbench case.
-     - Model passed. Testbench not yet run.
+     - Passed: model test, outer-core unit bench and testbench run ``chien_1902``.
    * - DR-10
      - A clean block after a failing one receives column inversions from the
        old snapshot, and its counters show corrections. The first block after
@@ -119,7 +119,8 @@ document is named.
      - Model test of a stale snapshot, the ``clean_after_fail`` testbench
        case with its counters, and the four-state run of the first block
        after reset.
-     - Model passed. Testbench not yet run.
+     - Model test and testbench run ``clean_after_fail`` passed. The
+       four-state run is not yet done.
    * - DR-11
      - About 60 cells an accumulator: ``C = 192`` saves about 3,800 of 77,000
        cells and spends most of the cycle margin, and no accepted ``C``
@@ -130,4 +131,4 @@ document is named.
        area (section 9.1).
      - First synthesis at both values, with cell count and area in the run
        records.
-     - Not yet run
+     - Done (run record R01): 128,697 cells at 256 and 123,031 at 192; C = 192 chosen.

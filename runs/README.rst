@@ -28,3 +28,12 @@ decided something stands beside this table.
      - n/a
      - n/a
      - 18,060 and 17,279
+   * - R02
+     - 64b7325
+     - global placement
+     - -168.5
+     - -42.3
+     - -6.0 (ideal clocks)
+     - congestion estimate 0.90
+     - not run
+     - 20,276 placed
