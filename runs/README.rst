@@ -37,3 +37,12 @@ decided something stands beside this table.
      - congestion estimate 0.90
      - not run
      - 20,276 placed
+   * - R03
+     - d535935
+     - global placement
+     - -77.4
+     - -2.7
+     - -6.2 (ideal clocks)
+     - congestion estimate 0.90
+     - not run
+     - 20,481 placed

@@ -10,10 +10,13 @@ clock of 900 MHz at the SS corner (0.63 V, 100 C).
 
 ## Status
 
-FIGURES_COMMIT
+Figures come from commit d535935 (run records R01 to R03 in `runs/`) unless a row
+names another source.
 
 The RTL, the reference model and the self-checking testbench are complete and
-pass. The flow reaches global placement on the designed floorplan. Clock tree,
+pass. The flow reaches global placement on the designed floorplan, where
+setup misses the placed target by 22 ps (WNS -77.4 ps against -55 ps) on the
+stream input's framing path and the solver's step phase (R03). Clock tree,
 routing, GDS and the full `signoff` run are not done yet, so the design is
 **not signed off**. Table 1 lists every target of the requirements against the
 figure measured so far and the run that gave it.
@@ -23,15 +26,15 @@ Table 1. Targets against measured results.
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Sustained block period, three iterations | at most 5,440 cycles | 5,169 cycles (C = 192) | bench `test=workload` |
-| Cell count against the estimate | about 50,000 | 123,031 after synthesis (see below) | R01 |
-| Starting utilization | 48% | 48.0% (core 341.3 x 261.4 um, aspect 1.31) | R02 |
-| Clock `clk`, func, placed | 1.111 ns at SS, WNS no worse than -55 ps at placement | WNS -168.5 ps, TNS -42.3 ns | R02 |
-| Clock `clk`, shift; `reg_clk` | 10 ns | met, WNS +5,247 ps in shift | R02 |
+| Cell count against the estimate | about 50,000 | 124,618 after synthesis, 131,536 placed (see below) | R01, R03 |
+| Starting utilization | 48% | 47.8% (core 341.3 x 263.5 um, aspect 1.30) | R03 |
+| Clock `clk`, func, placed | 1.111 ns at SS, WNS no worse than -55 ps at placement | WNS -77.4 ps, TNS -2.7 ns (not met) | R03 |
+| Clock `clk`, shift; `reg_clk` | 10 ns | met, WNS +5,245 ps in shift | R03 |
 | Setup / hold uncertainty | 33 ps / 8 ps | in the SDC | `flow/constraints` |
-| Port budgets | 445 ps in, 500 ps out, 4.5 ns register port | in the SDC through `at_mean_arrival`; `signoff --early` passes sdc, constrained and exceptions | R02 |
-| SLVT share of cells | at most 32% | 7.4% of 130,133 placed cells | R02 |
-| M6 grid track share | at most 20% | 15.9% (650 of 4,084 tracks) | R02 |
-| M7 grid track share | at most 30% | 3.5% (187 of 5,333 tracks) | R02 |
+| Port budgets | 445 ps in, 500 ps out, 4.5 ns register port | in the SDC through `at_mean_arrival`; `signoff --early` passes sdc, constrained and exceptions | R03 |
+| SLVT share of cells | at most 32% | 7.5% of 131,536 placed cells | R03 |
+| M6 grid track share | at most 20% | 15.8% (650 of 4,118 tracks) | R03 |
+| M7 grid track share | at most 30% | 3.5% (187 of 5,333 tracks) | R03 |
 | Static IR drop per rail | at most 3% | not run | open |
 | No shapes on M8, M9, V7, V8 | none | not run (no GDS yet) | open |
 | Setup and hold at SS and FF, both modes, routed | no violation | not run | open |
@@ -51,6 +54,9 @@ synthesized area.
 
 ## Open items
 
+- Placed setup: the `in_start` to injector LFSR port path (-77 ps) and the
+  solver's `phase` fan-out; the next RTL change registers the stream inputs
+  and copies the phase per lane (R03).
 - Clock tree synthesis, routing, GDS, extraction and the full `signoff` run.
 - Static IR drop, the GDS layer check, DRC and LVS, routed timing.
 - Mutant survivors that need better tests: the iteration engine's group
@@ -59,8 +65,10 @@ synthesized area.
   the solver's loading.
 - Scan shift simulation through every chain, the four-state Icarus run of the
   whole design, and clock insertion and skew reports.
-- `willet_pkg.sv` elaborates in Icarus only since its constant-multiply
-  matrix was flattened; the whole-design four-state run has not been tried.
+- The whole-design four-state Icarus run has not been tried.
+- No `signoff/pending` list yet: no whole `signoff` run has been made, so its
+  misses are not known item by item. The level is flat, so flat timing across
+  a hierarchy does not apply.
 
 ## Layout of the repository
 
