@@ -39,8 +39,9 @@ one file under ``rtl/``.
    * - Module
      - Function
    * - ``ingress``
-     - Takes input words, applies the framing rules, inverts bits with the
-       injector, and assembles rows of 512 bits.
+     - Registers each input word with the injector settings of its cycle,
+       applies the framing rules, inverts bits with the injector, and
+       assembles rows of 512 bits.
    * - ``block_writer``
      - Writes each row into the bank being refilled, never ahead of the
        drain of that bank.
@@ -538,7 +539,11 @@ corners.
 
 ``rst_n`` and ``reg_rst_n`` pass a two-flop synchronizer each
 (``reset_sync``) and are then used as synchronous resets, because the kit's
-scan flops have no asynchronous reset. Each clock gate (``clock_gate``, the
+scan flops have no asynchronous reset. The delay line sits far from the
+synchronizer and registers the core reset once more before it fans out. It
+enters and leaves reset one cycle after the rest of the core, which no port
+can see, because the drain and the output stage offer it nothing in that
+cycle. Each clock gate (``clock_gate``, the
 kit's ICG cell) is forced open while its domain is in reset, so every flop
 behind it sees clock edges during reset.
 

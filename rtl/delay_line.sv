@@ -21,6 +21,19 @@ module delay_line #(
     output logic [7:0]   occupancy
 );
 
+    // -----------------------------------------------------------------------
+    // Local reset
+    // -----------------------------------------------------------------------
+    // The core reset crosses most of the die to reach this corner, so it is
+    // registered here before it fans out. The delay line enters and leaves
+    // reset one cycle after the drain and the output stage around it, which
+    // hold it idle in that cycle.
+    logic line_reset;
+
+    always_ff @(posedge clk) begin
+        line_reset <= reset;
+    end
+
     // A row is two entries of 256 bits, the left half first. An entry is
     // split over the two macros, ram0 holding its low 128 bits, and each
     // macro is read on its own, so one read returns two output words.
@@ -42,7 +55,7 @@ module delay_line #(
         .clk         (clk),
         .enable      (accept),
         .test_enable (test_enable),
-        .reset       (reset),
+        .reset       (line_reset),
         .gated_clk   (row_clk)
     );
 
@@ -70,7 +83,7 @@ module delay_line #(
     assign row_released = read_go & read_macro & read_entry[0];
 
     always_ff @(posedge clk) begin
-        if (reset) begin
+        if (line_reset) begin
             halves_left    <= '0;
             held_rows      <= '0;
             held_full      <= 1'b0;
@@ -120,7 +133,7 @@ module delay_line #(
     logic         command_clk;
 
     always_ff @(posedge clk) begin
-        if (reset) begin
+        if (line_reset) begin
             command_read0 <= 1'b0;
             command_read1 <= 1'b0;
             command_write <= 1'b0;
@@ -136,7 +149,7 @@ module delay_line #(
         .clk         (clk),
         .enable      (write_go),
         .test_enable (test_enable),
-        .reset       (reset),
+        .reset       (line_reset),
         .gated_clk   (command_clk)
     );
 
@@ -177,7 +190,7 @@ module delay_line #(
     logic [1:0] return_macro;
 
     always_ff @(posedge clk) begin
-        if (reset) begin
+        if (line_reset) begin
             return_valid <= '0;
         end else begin
             return_valid <= {return_valid[0], command_read0 | command_read1};
@@ -193,7 +206,7 @@ module delay_line #(
     // Checks
     // -----------------------------------------------------------------------
     always_ff @(posedge clk) begin
-        if (!reset) begin
+        if (!line_reset) begin
             assert (!(accept && held_rows >= 8'(ROWS)))
             else $error("delay_line: row written to a full delay line");
             assert (!(write_go && stored_entries >= 9'(2 * ROWS)))

@@ -34,9 +34,71 @@ module ingress (
     localparam logic [1:0] MODE_BURST  = 2'd2;
 
     // -----------------------------------------------------------------------
+    // Input register
+    // -----------------------------------------------------------------------
+    // An accepted word waits here until the row flow lets it be taken. It
+    // carries the injector settings of its own acceptance cycle, and a seed
+    // load made while it waits is applied when it is taken, so the injector
+    // sees words and settings in port order.
+    logic        held_valid;
+    logic [63:0] held_data;
+    logic        held_start;
+    logic [1:0]  held_mode;
+    logic [15:0] held_threshold;
+    logic [6:0]  held_burst_length;
+    logic        held_seed_load;
+    logic        seed_armed;
+    logic [31:0] seed_value;
+    logic        load_word;
+    logic        take_ready;
+    logic        take;
+    logic        held_stays;
+    logic        held_valid_next;
+    logic        take_ready_next;
+
+    assign take            = held_valid & take_ready;
+    assign held_stays      = held_valid & ~take_ready;
+    assign held_valid_next = load_word ? in_valid : held_valid;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            held_valid     <= 1'b0;
+            held_seed_load <= 1'b0;
+            seed_armed     <= 1'b0;
+        end else begin
+            held_valid     <= held_valid_next;
+            held_seed_load <= (load_word & in_valid | held_stays) & inject_seed_load
+                            | held_stays & held_seed_load;
+            seed_armed     <= ~(load_word & in_valid) & ~held_stays & inject_seed_load;
+        end
+        if (load_word) begin
+            held_data         <= in_data;
+            held_start        <= in_start;
+            held_mode         <= inject_mode;
+            held_threshold    <= inject_threshold;
+            held_burst_length <= 7'(burst_length_m1) + 7'd1;
+        end
+        if (inject_seed_load) begin
+            seed_value <= (inject_seed == 32'd0) ? 32'd1 : inject_seed;
+        end
+    end
+
+    // in_ready drives the pin and load_word the input register enables. The
+    // keep attribute stops synthesis from merging the two.
+    (* keep *)
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            in_ready  <= 1'b0;
+            load_word <= 1'b0;
+        end else begin
+            in_ready  <= ~held_valid_next | take_ready_next;
+            load_word <= ~held_valid_next | take_ready_next;
+        end
+    end
+
+    // -----------------------------------------------------------------------
     // Framing
     // -----------------------------------------------------------------------
-    logic       accept;
     logic       in_block;
     logic [8:0] block_row;
     logic [2:0] block_word;
@@ -46,14 +108,11 @@ module ingress (
     logic [8:0] word_row;
     logic [2:0] word_index;
 
-    // The stream inputs arrive late in the cycle, so they only select among
-    // values prepared from registers.
     assign row_ends   = block_word == 3'd7;
     assign block_ends = row_ends & (block_row == 9'd509);
-    assign accept     = in_valid & in_ready;
-    assign word_taken = accept & (in_start | in_block);
-    assign word_row   = block_row & {9{~in_start}};
-    assign word_index = block_word & {3{~in_start}};
+    assign word_taken = take & (held_start | in_block);
+    assign word_row   = block_row & {9{~held_start}};
+    assign word_index = block_word & {3{~held_start}};
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -63,10 +122,10 @@ module ingress (
             start_missing_event <= 1'b0;
             start_early_event   <= 1'b0;
         end else begin
-            start_missing_event <= accept & ~in_start & ~in_block;
-            start_early_event   <= accept & in_start & in_block;
+            start_missing_event <= take & ~held_start & ~in_block;
+            start_early_event   <= take & held_start & in_block;
             if (word_taken) begin
-                if (in_start) begin
+                if (held_start) begin
                     in_block   <= 1'b1;
                     block_row  <= 9'd0;
                     block_word <= 3'd1;
@@ -84,27 +143,25 @@ module ingress (
     // -----------------------------------------------------------------------
     logic [31:0] lfsr;
     logic [31:0] lfsr_stepped;
-    logic [6:0]  burst_length;
     logic [6:0]  burst_end;
 
     assign lfsr_stepped = lfsr[0] ? ({1'b0, lfsr[31:1]} ^ 32'h80200003) : {1'b0, lfsr[31:1]};
-    assign burst_length = 7'(burst_length_m1) + 7'd1;
-    assign burst_end    = 7'(lfsr_stepped[21:16]) + burst_length;
+    assign burst_end    = 7'(lfsr_stepped[21:16]) + held_burst_length;
 
-    // A seed load replaces the step of a word taken in the same cycle, which
-    // still uses the old state for its own decision.
+    // A seed load replaces the step of the word it is tied to, which still
+    // uses the old state for its own decision.
     always_ff @(posedge clk) begin
         if (reset) begin
             lfsr <= 32'd1;
-        end else if (inject_seed_load) begin
-            lfsr <= (inject_seed == 32'd0) ? 32'd1 : inject_seed;
-        end else if (word_taken && inject_mode != MODE_OFF) begin
+        end else if (seed_armed || (take && held_seed_load)) begin
+            lfsr <= seed_value;
+        end else if (word_taken && held_mode != MODE_OFF) begin
             lfsr <= lfsr_stepped;
         end
     end
 
     // -----------------------------------------------------------------------
-    // Stage 1: accepted word
+    // Stage 1: taken word
     // -----------------------------------------------------------------------
     logic        word_valid;
     logic [63:0] word_data;
@@ -122,14 +179,14 @@ module ingress (
         end else begin
             word_valid <= word_taken;
         end
-        word_data       <= in_data;
+        word_data       <= held_data;
         word_slot       <= word_index;
         word_block_row  <= word_row;
-        word_mode       <= inject_mode;
-        word_event      <= lfsr_stepped[15:0] < inject_threshold;
+        word_mode       <= held_mode;
+        word_event      <= lfsr_stepped[15:0] < held_threshold;
         word_position   <= lfsr_stepped[21:16];
         word_burst_end  <= burst_end;
-        word_burst_bits <= (burst_end > 7'd64) ? 7'd64 - 7'(lfsr_stepped[21:16]) : burst_length;
+        word_burst_bits <= (burst_end > 7'd64) ? 7'd64 - 7'(lfsr_stepped[21:16]) : held_burst_length;
     end
 
     // -----------------------------------------------------------------------
@@ -224,13 +281,14 @@ module ingress (
     assign row_waits             = (row_full & ~row_valid) | row_completes;
     assign waiting_row_permitted = 10'(row_completes ? word_block_row : row_index) < write_limit;
     assign next_row_permitted    = 10'(block_row) < write_limit;
-    assign taken_row_ends        = accept & ~in_start & in_block & row_ends;
+    assign taken_row_ends        = take & ~held_start & in_block & row_ends;
+    assign take_ready_next       = row_waits ? waiting_row_permitted : (~taken_row_ends | next_row_permitted);
 
     always_ff @(posedge clk) begin
         if (reset) begin
             row_full      <= 1'b0;
             row_permitted <= 1'b0;
-            in_ready      <= 1'b0;
+            take_ready    <= 1'b0;
         end else begin
             if (row_completes) begin
                 row_full <= 1'b1;
@@ -238,11 +296,7 @@ module ingress (
                 row_full <= 1'b0;
             end
             row_permitted <= waiting_row_permitted;
-            if (row_waits) begin
-                in_ready <= waiting_row_permitted;
-            end else begin
-                in_ready <= ~taken_row_ends | next_row_permitted;
-            end
+            take_ready    <= take_ready_next;
         end
         if (row_completes) begin
             row_index <= word_block_row;
@@ -253,6 +307,8 @@ module ingress (
         if (!reset) begin
             assert (!(row_completes && row_full && !row_valid))
             else $error("ingress: row completed over a row not yet written");
+            assert (!(load_word && held_stays))
+            else $error("ingress: word accepted over a held word");
         end
     end
 

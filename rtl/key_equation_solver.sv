@@ -48,7 +48,10 @@ module key_equation_solver
     } state_t;
 
     state_t      state;
+    state_t      state_next;
     logic [1:0]  phase;
+    logic [1:0]  phase_next;
+    logic        step_end_next;
     logic [5:0]  erasures;
     logic [5:0]  length;
     logic [3:0]  codeword;
@@ -115,12 +118,22 @@ module key_equation_solver
         logic  take_theta;
         logic  lane_follow;
         logic  lane_swap;
+        logic [1:0] lane_phase;
+        logic  lane_step_end;
 
-        // Each lane keeps its own copy of the step selects, so that no select
-        // register drives the whole array. The keep attribute stops synthesis
-        // from merging the copies. The operand select is one-hot.
+        // Each lane keeps its own copy of the phase and of the step selects,
+        // so that no control register drives the whole array. The keep
+        // attribute stops synthesis from merging the copies. The operand
+        // select is one-hot.
         (* keep *)
         always_ff @(posedge clk) begin
+            if (reset) begin
+                lane_phase    <= 2'd0;
+                lane_step_end <= 1'b0;
+            end else begin
+                lane_phase    <= phase_next;
+                lane_step_end <= step_end_next;
+            end
             if (reset) begin
                 take_initial <= 1'b0;
                 take_delta   <= 1'b0;
@@ -129,14 +142,14 @@ module key_equation_solver
                 take_initial <= 1'b1;
                 take_delta   <= 1'b0;
                 take_theta   <= 1'b0;
-            end else if (step_end) begin
+            end else if (lane_step_end) begin
                 take_initial <= 1'b0;
                 take_delta   <= pending_erasing;
                 take_theta   <= !pending_erasing;
             end
             if (start) begin
                 lane_follow <= 1'b1;
-            end else if (step_end) begin
+            end else if (lane_step_end) begin
                 lane_follow <= pending_erasing;
                 lane_swap   <= next_swap;
             end
@@ -147,7 +160,7 @@ module key_equation_solver
         if (l < LANES - 1) begin : g_inner
             assign neighbor = delta[l+1][0];
         end else begin : g_last
-            assign neighbor = (phase == 2'd3) ? 11'h000 : delta[0][1];
+            assign neighbor = (lane_phase == 2'd3) ? 11'h000 : delta[0][1];
         end
 
         // Initial cells: syndromes, zeros, and the one at x^92
@@ -162,7 +175,7 @@ module key_equation_solver
             end
         end
 
-        assign initial_value = phase_value[phase];
+        assign initial_value = phase_value[lane_phase];
 
         // Erasure step: d_i <- d_(i+1) + X d_i. Berlekamp-Massey step:
         // d_i <- gamma d_(i+1) + discrepancy theta_i.
@@ -268,42 +281,51 @@ module key_equation_solver
     // The beat stays on the port until its last erasure locator is taken.
     assign synd_ready = step_end && pending_release;
 
+    always_comb begin
+        state_next = state;
+        phase_next = phase;
+        case (state)
+            IDLE: begin
+                if (start) begin
+                    state_next = LOAD;
+                    phase_next = 2'd0;
+                end
+            end
+            LOAD: begin
+                phase_next = phase + 2'd1;
+                if (phase == 2'd3) begin
+                    state_next = SOLVE;
+                end
+            end
+            SOLVE: begin
+                phase_next = phase + 2'd1;
+                if (phase == 2'd3 && next_step == 6'(STEPS)) begin
+                    state_next = DONE;
+                end
+            end
+            DONE: begin
+                if (start) begin
+                    state_next = LOAD;
+                    phase_next = 2'd0;
+                end else if (key_ready) begin
+                    state_next = IDLE;
+                end
+            end
+            default: begin
+                state_next = IDLE;
+            end
+        endcase
+    end
+
+    assign step_end_next = ((state_next == LOAD) || (state_next == SOLVE)) && (phase_next == 2'd3);
+
     always_ff @(posedge clk) begin
         if (reset) begin
             state <= IDLE;
             phase <= 2'd0;
         end else begin
-            case (state)
-                IDLE: begin
-                    if (start) begin
-                        state <= LOAD;
-                        phase <= 2'd0;
-                    end
-                end
-                LOAD: begin
-                    phase <= phase + 2'd1;
-                    if (phase == 2'd3) begin
-                        state <= SOLVE;
-                    end
-                end
-                SOLVE: begin
-                    phase <= phase + 2'd1;
-                    if (phase == 2'd3 && next_step == 6'(STEPS)) begin
-                        state <= DONE;
-                    end
-                end
-                DONE: begin
-                    if (start) begin
-                        state <= LOAD;
-                        phase <= 2'd0;
-                    end else if (key_ready) begin
-                        state <= IDLE;
-                    end
-                end
-                default: begin
-                    state <= IDLE;
-                end
-            endcase
+            state <= state_next;
+            phase <= phase_next;
         end
     end
 

@@ -168,14 +168,17 @@ module output_stage
     correction_t            head;
 
     assign head            = queue[0];
-    assign head_valid      = (queue_count != '0);
     assign queue_after_pop = queue_count - CREDIT_BITS'(correction_pop);
 
+    // head_valid is kept as a register beside the count, because the word
+    // load decision cannot wait for a compare on the count.
     always_ff @(posedge clk) begin
         if (reset) begin
             queue_count <= '0;
+            head_valid  <= 1'b0;
         end else begin
             queue_count <= queue_after_pop + CREDIT_BITS'(scaled_valid);
+            head_valid  <= (queue_after_pop != '0) | scaled_valid;
         end
     end
 
@@ -308,7 +311,9 @@ module output_stage
     logic [3:0]  verdicts;
     bit_number_t boundary;
     logic [5:0]  remaining;
+    logic        remaining_open;
     logic        fail_last;
+    logic        x_has_bits;
 
     logic        x_info;
     logic        head_inside;
@@ -319,7 +324,7 @@ module output_stage
     logic        complete;
     logic        output_full;
 
-    assign x_info = x_valid & (x_length != 7'd0);
+    assign x_info = x_valid & x_has_bits;
 
     always_comb begin
         apply       = 1'b0;
@@ -327,7 +332,7 @@ module output_stage
         word_done   = 1'b0;
         if (x_valid && !x_info) begin
             word_done = 1'b1;
-        end else if (x_info && remaining != 6'd0) begin
+        end else if (x_info && remaining_open) begin
             apply     = head_valid & head_inside;
             word_done = head_valid & ~head_inside;
         end else if (x_info) begin
@@ -480,13 +485,14 @@ module output_stage
         end
 
         if (x_load) begin
-            x_data   <= slot_word ^ {54'b0, carry_total};
-            x_start  <= next_start;
-            x_end    <= next_end;
-            x_length <= next_length;
-            x_first  <= next_first;
-            x_last   <= next_last;
-            x_fail   <= x_fail_start;
+            x_data     <= slot_word ^ {54'b0, carry_total};
+            x_start    <= next_start;
+            x_end      <= next_end;
+            x_length   <= next_length;
+            x_has_bits <= next_length != 7'd0;
+            x_first    <= next_first;
+            x_last     <= next_last;
+            x_fail     <= x_fail_start;
         end else begin
             x_data <= x_corrected;
             if (take_header) begin
@@ -495,19 +501,24 @@ module output_stage
         end
     end
 
+    // remaining_open mirrors remaining != 0 for the same reason as
+    // head_valid.
     always_ff @(posedge clk) begin
         if (reset) begin
-            verdicts  <= '0;
-            boundary  <= '0;
-            remaining <= '0;
-            fail_last <= 1'b0;
+            verdicts       <= '0;
+            boundary       <= '0;
+            remaining      <= '0;
+            remaining_open <= 1'b0;
+            fail_last      <= 1'b0;
         end else if (take_header) begin
-            verdicts  <= verdicts + 4'd1;
-            boundary  <= CODEWORD_START[(verdicts + 4'd1) * 18 +: 18];
-            remaining <= head.count;
-            fail_last <= head.fail;
+            verdicts       <= verdicts + 4'd1;
+            boundary       <= CODEWORD_START[(verdicts + 4'd1) * 18 +: 18];
+            remaining      <= head.count;
+            remaining_open <= head.count != 6'd0;
+            fail_last      <= head.fail;
         end else if (apply) begin
-            remaining <= remaining - 6'd1;
+            remaining      <= remaining - 6'd1;
+            remaining_open <= remaining != 6'd1;
         end else if (complete && x_last) begin
             verdicts  <= '0;
             boundary  <= '0;
