@@ -63,6 +63,29 @@ def damage_symbols(codeword, count, rng):
         codeword[index] ^= rng.randrange(1, 1 << reed_solomon.SYMBOL_BITS)
 
 
+def straddling_cycle(codeword, inside, before, after, rng):
+    """A cycle on the row where the codeword starts and `inside` rows wholly in
+    it, over `before` columns ahead of its first bit and `after` from it on."""
+    first_row, first_column = willet.bit_location(codeword * willet.CODEWORD_BITS)
+    last_row = ((codeword + 1) * willet.CODEWORD_BITS) // product_code.INFO_COLUMNS - 1
+    rows = [first_row] + sorted(rng.sample(range(first_row + 1, last_row), inside))
+    slots = range(product_code.INFO_COLUMNS // 12)
+    ahead = [12 * slot for slot in slots if 12 * slot < first_column]
+    behind = [12 * slot for slot in slots if 12 * slot >= first_column]
+    columns = sorted(rng.sample(ahead, before) + rng.sample(behind, after))
+    return rows, columns
+
+
+def predicted_marks(codeword, rows, columns):
+    marks = set()
+    for row in rows:
+        for column in columns:
+            index, offset = divmod(product_code.INFO_COLUMNS * row + column, willet.CODEWORD_BITS)
+            if index == codeword:
+                marks.add(offset // reed_solomon.SYMBOL_BITS)
+    return sorted(marks)
+
+
 # ---------------------------------------------------------------------------
 # Case runner
 # ---------------------------------------------------------------------------
@@ -279,6 +302,62 @@ def case_framing():
     return case
 
 
+def case_erasure_capacity():
+    rng = random.Random(1011)
+    case = Case("erasure_capacity")
+
+    # Block 1: codeword 2 with 46 marks, every marked symbol in error, and
+    # codeword 9 with 23 errors, both exactly at capacity
+    codewords = codewords_of(willet.random_data(rng))
+    rows, columns = straddling_cycle(2, 6, 3, 4, rng)
+    marks = predicted_marks(2, rows, columns)
+    require(len(marks) == 46, case, "cycle gives %d marks" % len(marks))
+    cycle = cycle_pattern(rows, columns)
+    clean = block_from_codewords(codewords)
+    while True:
+        damaged = [list(symbols) for symbols in codewords]
+        for index in marks:
+            damaged[2][index] ^= rng.randrange(1, 1 << reed_solomon.SYMBOL_BITS)
+        damage_symbols(damaged[9], 23, rng)
+        received = flip(block_from_codewords(damaged), cycle)
+        symbols = willet.codeword_symbols(willet.info_string(received), 2)
+        if all(symbols[index] != codewords[2][index] for index in marks):
+            break
+    case.send_block(received, clean)
+    result = case.model.results[-1]
+    require(result.codewords[2].marks == marks, case, "codeword 2 marks differ from the cycle")
+    require(len(result.codewords[2].result.corrections) == 46, case, "codeword 2 not corrected at 46 marks")
+    require(len(result.codewords[9].result.corrections) == 23, case, "codeword 9 not corrected at 23 errors")
+    require(not any(report.result.fail for report in result.codewords), case, "a codeword failed")
+
+    # Blocks 2 and 3: codeword 5 holds 22 erasures and no error, so Lambda_22
+    # is the product of the locators. The Chien unit steps term 22 by
+    # alpha^-110 an advance, and the verdict takes the degree from that
+    # register after 383 or 384 advances, so one block is placed for each and
+    # the register then reads 0x400, bit 10 alone.
+    field = reed_solomon.GF
+    for advances in (383, 384):
+        codewords = codewords_of(willet.random_data(rng))
+        clean = block_from_codewords(codewords)
+        while True:
+            rows, columns = straddling_cycle(5, 4, 3, 2, rng)
+            marks = predicted_marks(5, rows, columns)
+            total = sum(reed_solomon.LENGTH - 1 - index for index in marks)
+            if len(marks) == 22 and (total - 110 * advances) % field.order == 10:
+                break
+        received = flip(clean, cycle_pattern(rows, columns))
+        case.send_block(received, clean)
+        result = case.model.results[-1]
+        require(result.codewords[5].marks == marks, case, "codeword 5 marks differ from the cycle")
+        symbols = willet.codeword_symbols(willet.info_string(received), 5)
+        solution = reed_solomon.solve(reed_solomon.syndromes(symbols), willet.erasure_locators(marks))
+        top = field.multiply(solution.locator[22], field.alpha(-110 * advances))
+        require(reed_solomon.degree_of(solution.locator) == 22 and top == 0x400, case,
+                "term 22 does not reach 0x400")
+        require(not any(report.result.fail for report in result.codewords), case, "a codeword failed")
+    return case
+
+
 CASES = [
     case_clean,
     case_random_inner,
@@ -290,6 +369,7 @@ CASES = [
     case_clean_after_fail,
     case_workload,
     case_framing,
+    case_erasure_capacity,
 ]
 
 
