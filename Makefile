@@ -8,7 +8,8 @@ SIGNOFF_CFG := signoff/willet_fec.toml
 SIGNOFF_JOBS ?= 12
 UNITS       := $(notdir $(patsubst %/,%,$(dir $(wildcard tests/unit/*/files.f))))
 
-.PHONY: all test ci unit model-test cases-check bench mutants coverage signoff clean
+.PHONY: all test ci unit model-test cases-check bench mutants coverage four-state checks-selftest \
+        scan-shift check-gds clock-report project-checks signoff clean
 
 all: test
 
@@ -18,7 +19,7 @@ all: test
 
 test: model-test cases-check unit bench
 
-ci: test mutants place early check-floorplan
+ci: test mutants four-state checks-selftest place early check-floorplan
 
 model-test:
 	cd model && $(PYTHON) -m unittest test_model
@@ -42,6 +43,19 @@ mutants:
 coverage:
 	signoff run $(SIGNOFF_CFG) --only coverage -j $(SIGNOFF_JOBS) --out build/signoff/coverage
 
+# Whole RTL from unknown state in Icarus; no control output may be unknown after reset
+four-state:
+	scripts/four_state.sh --out build/four_state
+
+# Each project check fails once on its planted bad input
+checks-selftest:
+	$(PYTHON) tests/cases/gds_layers/make_gds.py --out build/gds_layers
+	$(PYTHON) scripts/check_gds_layers.py build/gds_layers/clean.gds
+	! $(PYTHON) scripts/check_gds_layers.py build/gds_layers/stray_m8.gds
+	! $(PYTHON) scripts/check_gds_layers.py build/gds_layers/no_top.gds
+	! $(PYTHON) scripts/check_gds_layers.py build/gds_layers/truncated.gds
+	! scripts/four_state.sh --plant ack --out build/four_state_ack
+
 # ---------------------------------------------------------------------------
 # Physical flow
 # ---------------------------------------------------------------------------
@@ -49,11 +63,29 @@ coverage:
 -include flow/flow.mk
 
 # ---------------------------------------------------------------------------
+# Project checks on the final layout
+# ---------------------------------------------------------------------------
+scan-shift: $(FLOW_BUILD)/6_final.odb
+	scripts/scan_shift.sh --db $(FLOW_BUILD)/6_final.odb --out build/scan_shift
+
+scan-shift-cut: $(FLOW_BUILD)/6_final.odb
+	! scripts/scan_shift.sh --db $(FLOW_BUILD)/6_final.odb --out build/scan_shift_cut --cut 3
+
+check-gds: $(FLOW_BUILD)/6_final.gds
+	$(PYTHON) scripts/check_gds_layers.py $(FLOW_BUILD)/6_final.gds
+
+clock-report: $(FLOW_BUILD)/6_final_func_timing.rpt
+	CLOCK_DB=$(FLOW_BUILD)/6_final.odb CLOCK_SPEF=$(FLOW_BUILD)/6_final_func.spef CLOCK_REPORT=$(FLOW_BUILD)/clock_report.rpt \
+	    FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) openroad -no_init -no_splash -exit scripts/clock_report.tcl
+
+project-checks: checks-selftest check-gds scan-shift clock-report four-state check-floorplan
+
+# ---------------------------------------------------------------------------
 # Full sign-off, from a clean checkout
 # ---------------------------------------------------------------------------
-
-signoff:
-	signoff run $(SIGNOFF_CFG)
+# The project checks run first; the signoff verdict is the last line.
+signoff: gds report project-checks
+	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS)
 
 clean:
 	rm -rf build/*

@@ -60,7 +60,11 @@ document is named.
      - The clock gate opens while its domain is in reset (section 8).
      - Four-state run with clean input, and a read of every counter as the
        first access after ``rst_n``.
-     - Testbench run ``resets`` passed. The four-state run is not yet done.
+     - Passed: testbench run ``resets``, and the four-state Icarus run
+       (``make four-state``), which reads every counter after the joint reset
+       and again after an ``rst_n`` alone. With the gates left shut in reset
+       (``--plant gate``) that run fails on the counters read after
+       ``rst_n`` alone.
    * - DR-5
      - Eight blocks, then ``in_valid`` held low: the eighth block waits for
        a ninth refill to swap banks and never appears.
@@ -119,8 +123,10 @@ document is named.
      - Model test of a stale snapshot, the ``clean_after_fail`` testbench
        case with its counters, and the four-state run of the first block
        after reset.
-     - Model test and testbench run ``clean_after_fail`` passed. The
-       four-state run is not yet done.
+     - Passed: model test, testbench run ``clean_after_fail``, and the
+       four-state run, whose first block after reset meets an unwritten
+       snapshot and leaves no unknown value on any port. The four-state run
+       of the ``clean_after_fail`` case passed as well.
    * - DR-11
      - About 60 cells an accumulator: ``C = 192`` saves about 3,800 of 77,000
        cells and spends most of the cycle margin, and no accepted ``C``

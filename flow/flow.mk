@@ -33,9 +33,9 @@ define run_stage
 endef
 
 FLOW_TCL  := flow/scripts/settings.tcl flow/scripts/util.tcl
-SDC_FILES := flow/constraints/func.sdc flow/constraints/shift.sdc flow/constraints/common.sdc
+SDC_FILES := flow/constraints/func.sdc flow/constraints/shift.sdc flow/constraints/common.sdc flow/constraints/flow.sdc
 
-.PHONY: kit check-kit synth floorplan place early check-floorplan feed-points
+.PHONY: kit check-kit synth floorplan place cts grt route final gds report early check-floorplan feed-points
 
 # ===========================================================================
 # Seven-layer kit
@@ -94,6 +94,39 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_scan.odb flow/scripts/3_place.tcl flo
 
 $(FLOW_BUILD)/3_place_%.rpt: $(FLOW_BUILD)/3_place.odb flow/scripts/3_report.tcl $(SDC_FILES)
 	$(call run_stage,REPORT_MODE=$* QT_QPA_PLATFORM=offscreen,3_report,3_report_$*)
+
+# ===========================================================================
+# Clock trees, routing and the final views
+# ===========================================================================
+cts:    $(FLOW_BUILD)/4_cts.odb
+grt:    $(FLOW_BUILD)/5_grt.odb
+route:  $(FLOW_BUILD)/5_drt.odb
+final:  $(FLOW_BUILD)/6_final.odb
+gds:    $(FLOW_BUILD)/6_final.gds
+report: $(FLOW_BUILD)/6_final_func_timing.rpt $(FLOW_BUILD)/6_final_shift_timing.rpt
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb flow/scripts/4_cts.tcl $(FLOW_TCL) $(SDC_FILES)
+	$(call run_stage,,4_cts,4_cts)
+
+$(FLOW_BUILD)/5_grt.odb: $(FLOW_BUILD)/4_cts.odb flow/scripts/5_grt.tcl $(FLOW_TCL) $(SDC_FILES)
+	$(call run_stage,,5_grt,5_grt)
+
+$(FLOW_BUILD)/5_drt.odb: $(FLOW_BUILD)/5_grt.odb flow/scripts/5_drt.tcl $(FLOW_TCL)
+	$(call run_stage,,5_drt,5_drt)
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_drt.odb flow/scripts/6_final.tcl $(FLOW_TCL)
+	$(call run_stage,,6_final,6_final)
+
+# The GDS is streamed by the platform's own KLayout script and layer map, from the final DEF placed
+# where the generated technology file expects it.
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
+	mkdir -p $(ORFS_RESULTS) $(FLOW_BUILD)/logs
+	cp $(FLOW_BUILD)/6_final.def $(ORFS_RESULTS)/6_final.def
+	$(ORFS_MAKE) do-gds 2>&1 | tee $(FLOW_BUILD)/logs/6_gds.log; exit $${PIPESTATUS[0]}
+	cp $(ORFS_RESULTS)/6_final.gds $@
+
+$(FLOW_BUILD)/6_final_%_timing.rpt: $(FLOW_BUILD)/6_final.odb flow/scripts/6_report.tcl $(SDC_FILES)
+	$(call run_stage,REPORT_MODE=$* QT_QPA_PLATFORM=offscreen,6_report,6_report_$*)
 
 # ===========================================================================
 # Checks on the placed design

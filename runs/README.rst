@@ -46,3 +46,12 @@ decided something stands beside this table.
      - congestion estimate 0.90
      - not run
      - 20,481 placed
+   * - R04
+     - a89070c
+     - global placement
+     - -38.6
+     - -0.33
+     - -5.7 (ideal clocks)
+     - congestion estimate 0.91
+     - not run
+     - 20,590 placed

@@ -5,8 +5,11 @@ set clk_period     1111
 set reg_clk_period 10000
 
 # Mode
-# Scan shift is off in functional mode, so every scan flop takes its D input.
-set_case_analysis 0 [get_ports scan_enable]
+# Scan shift is off in functional mode, so every scan flop takes its D input. The flow's own constraints
+# (flow.sdc) leave scan_enable free, so that repair also sees the shift paths' hold.
+if {![info exists scan_enable_free]} {
+    set_case_analysis 0 [get_ports scan_enable]
+}
 
 source flow/constraints/common.sdc
 

@@ -113,7 +113,7 @@ while {[llength $enable_loads] > $scan_enable_group} {
     set drivers {}
     for {set first 0} {$first < [llength $enable_loads]} {incr first $scan_enable_group} {
         set name "scan_enable_${level}_[expr {$first / $scan_enable_group}]"
-        set buffer [odb::dbInst_create [block] $enable_buffer $name]
+        set buffer [odb::dbInst_create [block] $enable_buffer ${name}_buffer]
         set net [odb::dbNet_create [block] $name]
         [$buffer findITerm Y] connect $net
         set x 0

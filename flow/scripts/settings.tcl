@@ -81,3 +81,44 @@ set scan_enable_group        32
 # 15 minutes), so it is off until that is cured.
 set place_density       0.60
 set place_timing_driven 0
+
+# ===========================================================================
+# Clock trees
+# ===========================================================================
+# LVT buffers on M5 and M6, whose resistance is a third of the platform's clock wire estimate.
+set clock_layers           M5-M6
+set clock_rc_layers        {M5 M6}
+set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer      BUFx16f_ASAP7_75t_L
+set clock_cluster_size     20
+set clock_cluster_diameter 45
+set sram_clock_advance     60
+set sram_clock_reach       150
+set sram_wire_delay        0.2
+set sram_buffer_delay      75
+set sram_clock_buffer      BUFx4_ASAP7_75t_L
+set sram_clock_rounds      5
+
+# ===========================================================================
+# Timing repair
+# ===========================================================================
+# Margins in ps. The hold margin covers the difference between estimated and extracted wires.
+set setup_margin       0
+set hold_margin        10
+set max_buffer_percent 20
+set max_utilization    70
+
+# ===========================================================================
+# Routing
+# ===========================================================================
+# Extra capacity reserved on the low layers, where the cell pins crowd the tracks.
+set signal_layers       M2-M7
+set route_adjustments   {M2 0.30 M3 0.20 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+set route_end_iteration 64
+set route_congestion_iterations 30
+
+# ===========================================================================
+# Fill
+# ===========================================================================
+set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+                DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

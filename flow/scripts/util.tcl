@@ -150,3 +150,49 @@ proc chain_end_barred {flop domain} {
     return 0
 }
 
+
+# ===========================================================================
+# Clock arrivals
+# ===========================================================================
+# Latest rising arrival at the registers' and the SRAMs' clock pins, for each clock, in ps.
+proc report_clock_arrivals {} {
+    foreach clock {clk reg_clk} {
+        set flops {}
+        set srams {}
+        foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "direction == input"] {
+            if {![get_property $pin is_clock]} continue
+            set arrival [get_property $pin arrival_max_rise]
+            if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+                lappend srams [list [get_full_name $pin] $arrival]
+            } else {
+                lappend flops $arrival
+            }
+        }
+        if {![llength $flops]} continue
+        set sorted [lsort -real $flops]
+        set mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
+        puts [format "clock %s: %d register clock pins, arrival min %.1f mean %.1f max %.1f ps, spread %.1f ps" \
+            $clock [llength $flops] [lindex $sorted 0] $mean [lindex $sorted end] [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
+        foreach sram $srams {
+            lassign $sram pin arrival
+            puts [format "  %s arrival %.1f ps, %.1f ps from the registers' mean" $pin $arrival [expr {$arrival - $mean}]]
+        }
+    }
+}
+
+# Setup and hold of the current constraints at both corners, with the worst paths in a report file.
+proc report_stage_timing {stage} {
+    global build_dir
+    set report $build_dir/${stage}_timing.rpt
+    utl::redirectFileBegin $report
+    report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
+    report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    utl::redirectFileEnd
+    set setup_wns [sta::worst_slack_scene [sta::find_scene slow] max]
+    set setup_tns [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]
+    set hold_wns  [sta::worst_slack_scene [sta::find_scene fast] min]
+    set hold_tns  [sta::total_negative_slack_scene_cmd [sta::find_scene fast] min]
+    puts [format "timing %s: setup WNS %.1f ps, TNS %.1f ps at slow; hold WNS %.1f ps, TNS %.1f ps at fast (report %s)" \
+        $stage [expr {1e12 * $setup_wns}] [expr {1e12 * $setup_tns}] [expr {1e12 * $hold_wns}] [expr {1e12 * $hold_tns}] $report]
+}

@@ -1,0 +1,67 @@
+# ---------------------------------------------------------------------------
+# 5_grt.tcl : global routing, repair on routed wires and antennas
+# ---------------------------------------------------------------------------
+source flow/scripts/util.tcl
+open_stage $build_dir/4_cts.odb
+set ::clock_tree_built 1
+read_constraints flow
+set start [clock seconds]
+
+# ===========================================================================
+# Global route
+# ===========================================================================
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
+    -congestion_report_file $build_dir/5_grt_congestion.rpt -verbose
+puts "global route: [expr {[clock seconds] - $start}] s"
+
+# Detailed routing starts only from a global route without overflow. The congestion report lists each
+# overflowing cell as a marker, so a database with overflow is saved for the congestion map and the
+# stage stops.
+set markers [llength [regexp -all -inline {violation type} [read [open $build_dir/5_grt_congestion.rpt]]]]
+puts "global route overflow markers: $markers"
+if {$markers > 0} {
+    save_stage 5_grt_overflow
+    puts "FAIL: global routing leaves $markers overflowing cells (see $build_dir/5_grt_congestion.rpt)"
+    exit 1
+}
+
+# ===========================================================================
+# Repair on global-route parasitics
+# ===========================================================================
+estimate_parasitics -global_routing
+report_stage_timing 5_grt_before_repair
+repair_design
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
+    -max_buffer_percent $max_buffer_percent -max_utilization $max_utilization
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/5_grt_congestion_repair.rpt
+puts "repair: [expr {[clock seconds] - $start}] s"
+
+# ===========================================================================
+# Antennas
+# ===========================================================================
+# The technology LEF of this kit states no antenna rules, so the check is expected to pass without
+# diodes. A violation stops the stage.
+set antenna_violations [check_antennas -report_file $build_dir/5_grt_antennas.rpt]
+puts "antenna violations: $antenna_violations"
+if {$antenna_violations > 0} {
+    puts "FAIL: $antenna_violations antenna violations after global routing"
+    exit 1
+}
+
+# ===========================================================================
+# Reports
+# ===========================================================================
+global_connect
+estimate_parasitics -global_routing
+report_clock_arrivals
+report_stage_timing 5_grt
+report_cell_share
+write_guides $build_dir/5_grt.guide
+save_stage 5_grt

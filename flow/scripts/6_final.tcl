@@ -1,0 +1,39 @@
+# ---------------------------------------------------------------------------
+# 6_final.tcl : fill, final database, DEF and netlist
+# ---------------------------------------------------------------------------
+source flow/scripts/util.tcl
+open_stage $build_dir/5_drt.odb
+
+# ===========================================================================
+# Fill
+# ===========================================================================
+# Decaps first, then plain fillers close every remaining gap in the rows.
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+# ===========================================================================
+# Names
+# ===========================================================================
+# An instance that shares its name with a net is not legal in the Verilog netlist. Databases placed
+# before the scan script named its enable buffers apart still have such pairs, so they are renamed here.
+set renamed 0
+foreach inst [[block] getInsts] {
+    if {[[block] findNet [$inst getName]] ne "NULL"} {
+        $inst rename [$inst getName]_buffer
+        incr renamed
+    }
+}
+puts "instances renamed away from a net of the same name: $renamed"
+
+# ===========================================================================
+# Final views
+# ===========================================================================
+# The database and the DEF are written before any extraction, which drops the router's patches.
+save_stage 6_final
+write_def $build_dir/6_final.def
+set physical_only [lsort -unique [lmap inst [[block] getInsts] {
+    set master [$inst getMaster]
+    expr {[$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match DECAP* [$master getName]] ? [$master getName] : [continue]}
+}]]
+write_verilog $build_dir/6_final.v -remove_cells $physical_only

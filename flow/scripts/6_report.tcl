@@ -1,0 +1,47 @@
+# ---------------------------------------------------------------------------
+# 6_report.tcl : extracted timing and picture of the routed design
+# ---------------------------------------------------------------------------
+# REPORT_MODE names the mode (func or shift); each mode is read in a session of its own.
+source flow/scripts/util.tcl
+set mode $::env(REPORT_MODE)
+open_stage $build_dir/6_final.odb
+
+# ===========================================================================
+# Extraction
+# ===========================================================================
+# The kit has one set of extraction rules, so both corners read the same parasitics.
+set spef $build_dir/6_final_$mode.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
+set ::clock_tree_built 1
+read_constraints $mode
+report_clock_arrivals
+report_stage_timing 6_final_$mode
+report_cell_share
+
+# ===========================================================================
+# Routing summary
+# ===========================================================================
+if {$mode eq "func"} {
+    set lengths {}
+    foreach net [[block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        foreach shape [$wire getShapes] {
+            if {[$shape isVia]} continue
+            set layer [[$shape getTechLayer] getName]
+            set kind [expr {[$net getSigType] eq "CLOCK" ? "clock" : "signal"}]
+            dict incr lengths "$kind $layer" [expr {max([$shape getDX], [$shape getDY])}]
+        }
+    }
+    foreach key [lsort [dict keys $lengths]] {
+        puts [format "wire %-12s %10.1f um" $key [microns [dict get $lengths $key]]]
+    }
+    save_image -width 1000 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+        $build_dir/6_final.png
+}
