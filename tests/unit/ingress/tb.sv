@@ -67,26 +67,38 @@ module tb;
     // -----------------------------------------------------------------------
     // Injector and framing model, one step per clock edge
     // -----------------------------------------------------------------------
-    logic [31:0]  model_state     = 32'd1;
-    int           model_remaining = 0;
-    logic         model_in_block  = 1'b0;
-    int           model_word      = 0;
+    logic [31:0]  model_state      = 32'd1;
+    int           model_remaining  = 0;
+    logic         model_in_block   = 1'b0;
+    int           model_word       = 0;
     logic [511:0] model_row;
-    int           model_missing   = 0;
-    int           model_early     = 0;
-    longint       model_injected  = 0;
-    int           model_bursts    = 0;
-    int           model_carries   = 0;
-    int           model_random    = 0;
-    int           model_seed_hits = 0;
+    logic         model_row_held   = 1'b0;
+    int           model_missing    = 0;
+    int           model_early      = 0;
+    longint       model_injected   = 0;
+    int           model_bursts     = 0;
+    int           model_carries    = 0;
+    int           model_cut_bursts = 0;
+    int           model_random     = 0;
+    int           model_seed_hits  = 0;
+    int           model_held_seeds = 0;
+    int           model_held_words = 0;
+    logic         seed_attached    = 1'b0;
+    logic         after_held_seed  = 1'b0;
 
     typedef struct {
         int           row;
         logic [511:0] data;
+        logic         held_seed;
     } row_entry_t;
 
-    row_entry_t expected_rows[$];
-    int         expected_counts[$];
+    typedef struct {
+        int   count;
+        logic held_seed;
+    } count_entry_t;
+
+    row_entry_t   expected_rows[$];
+    count_entry_t expected_counts[$];
 
     function automatic logic [31:0] lfsr_step(logic [31:0] state);
         return state[0] ? ((state >> 1) ^ 32'h8020_0003) : (state >> 1);
@@ -104,6 +116,13 @@ module tb;
         block_word = accept & (in_start | model_in_block);
         stepped    = (inject_mode != 2'd0) ? lfsr_step(model_state) : model_state;
 
+        // Seed load tied to a word still held one cycle later
+        if (seed_attached && !in_ready && !inject_seed_load) begin
+            model_held_seeds++;
+            after_held_seed = 1'b1;
+        end
+        seed_attached = inject_seed_load & (in_valid | ~in_ready);
+
         if (accept && !in_start && !model_in_block) begin
             model_missing++;
         end
@@ -117,6 +136,11 @@ module tb;
             end
             mask  = '0;
             burst = int'(burst_length_m1) + 1;
+            // Any mode but burst ends a running burst
+            if (inject_mode != 2'd2 && model_remaining > 0) begin
+                model_remaining = 0;
+                model_cut_bursts++;
+            end
             if (inject_mode == 2'd1) begin
                 if (stepped[15:0] < inject_threshold) begin
                     mask[stepped[21:16]] = 1'b1;
@@ -137,20 +161,26 @@ module tb;
                     end
                     model_bursts++;
                 end
-            end else begin
-                model_remaining = 0;
             end
             count = $countones(mask);
             model_injected += count;
             if (count != 0) begin
-                expected_counts.push_back(count);
+                expected_counts.push_back('{count, after_held_seed});
+                if (after_held_seed) begin
+                    model_held_words++;
+                end
             end
 
+            if (model_word % 8 == 0) begin
+                model_row_held = 1'b0;
+            end
+            model_row_held = model_row_held | after_held_seed;
             model_row[64 * (model_word % 8) +: 64] = in_data ^ mask;
             if (model_word % 8 == 7) begin
                 row_entry_t entry;
-                entry.row  = model_word / 8;
-                entry.data = model_row;
+                entry.row       = model_word / 8;
+                entry.data      = model_row;
+                entry.held_seed = model_row_held;
                 expected_rows.push_back(entry);
             end
             model_word++;
@@ -158,7 +188,8 @@ module tb;
         end
 
         if (inject_seed_load) begin
-            model_state = (inject_seed == 32'd0) ? 32'd1 : inject_seed;
+            model_state     = (inject_seed == 32'd0) ? 32'd1 : inject_seed;
+            after_held_seed = 1'b0;
             if (block_word) begin
                 model_seed_hits++;
             end
@@ -208,7 +239,7 @@ module tb;
                     end
                     in_start    <= word == 0;
                     source_word <= (word == 4079) ? 0 : word + 1;
-                    if (word == 4079 && $urandom_range(2, 0) == 0) begin
+                    if (word == 4079 && $urandom_range(1, 0) == 0) begin
                         extra_words <= $urandom_range(5, 1);
                     end
                 end
@@ -232,20 +263,34 @@ module tb;
                 inject_threshold <= 16'($urandom_range(16'hFFFF, 0));
                 burst_length_m1  <= 6'($urandom_range(63, 0));
             end
-            inject_seed_load <= $urandom_range(999, 0) == 0;
             inject_seed      <= ($urandom_range(3, 0) == 0) ? 32'd0 : $urandom();
+
+            // Seed load while the row flow holds a word
+            if (!in_ready && $urandom_range(63, 0) == 0) begin
+                inject_seed_load <= 1'b1;
+                inject_mode      <= 2'($urandom_range(2, 1));
+                inject_threshold <= 16'($urandom_range(16'hFFFF, 16'h4000));
+            end else begin
+                inject_seed_load <= $urandom_range(999, 0) == 0;
+            end
         end
     end
 
     // -----------------------------------------------------------------------
     // Writer stand-in: the limit grows row by row and restarts per block
     // -----------------------------------------------------------------------
+    // In every second block the limit grows more slowly than rows arrive, so
+    // in_ready falls for several cycles at most rows of that block.
+    logic slow_writer;
+
     always_ff @(posedge clk) begin
         if (reset) begin
             write_limit <= '0;
+            slow_writer <= 1'b0;
         end else if (row_valid && row_index == 9'd509) begin
             write_limit <= '0;
-        end else if (write_limit < 10'd510 && $urandom_range(7, 0) == 0) begin
+            slow_writer <= ~slow_writer;
+        end else if (write_limit < 10'd510 && $urandom_range(slow_writer ? 13 : 7, 0) == 0) begin
             write_limit <= write_limit + 1'b1;
         end
     end
@@ -274,8 +319,9 @@ module tb;
                     row_entry_t entry;
                     entry = expected_rows.pop_front();
                     if (entry.row != int'(row_index) || entry.data != row_data) begin
-                        fail($sformatf("row %0d written, expected row %0d, data %s", row_index,
-                                       entry.row, (entry.data == row_data) ? "equal" : "differs"));
+                        fail($sformatf("row %0d written, expected row %0d, data %s%s", row_index,
+                                       entry.row, (entry.data == row_data) ? "equal" : "differs",
+                                       entry.held_seed ? ", injected from a held seed load" : ""));
                     end
                 end
                 rows_written++;
@@ -284,8 +330,13 @@ module tb;
                 injected_seen += injected_bits_inc;
                 if (expected_counts.size() == 0) begin
                     fail("injected bits without an injected word");
-                end else if (expected_counts.pop_front() != int'(injected_bits_inc)) begin
-                    fail("injected bit count of a word differs");
+                end else begin
+                    count_entry_t entry;
+                    entry = expected_counts.pop_front();
+                    if (entry.count != int'(injected_bits_inc)) begin
+                        fail($sformatf("%0d bits injected in a word, expected %0d%s", injected_bits_inc,
+                                       entry.count, entry.held_seed ? ", injected from a held seed load" : ""));
+                    end
                 end
             end
             missing_seen += int'(start_missing_event);
@@ -321,12 +372,16 @@ module tb;
             fail($sformatf("injected bits %0d, model %0d", injected_seen, model_injected));
         end
         if (model_missing == 0 || model_early == 0 || model_bursts == 0 || model_carries == 0
-            || model_random == 0 || model_seed_hits == 0) begin
+            || model_random == 0 || model_seed_hits == 0 || model_held_seeds < 20
+            || model_held_words < 200) begin
             fail("a case was not reached");
         end
         $display("%0d rows written, %0d missing and %0d early starts", rows_written, model_missing, model_early);
-        $display("%0d random bits, %0d bursts, %0d carried, %0d seed loads on a taken word",
-                 model_random, model_bursts, model_carries, model_seed_hits);
+        $display("%0d random bits, %0d bursts, %0d carried, %0d cut by a mode change",
+                 model_random, model_bursts, model_carries, model_cut_bursts);
+        $display("%0d seed loads on a taken word", model_seed_hits);
+        $display("%0d seed loads on a held word, %0d injected words after them",
+                 model_held_seeds, model_held_words);
         $display("%0d bits injected", model_injected);
         finished = 1'b1;
         $finish;
