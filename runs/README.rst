@@ -55,3 +55,12 @@ decided something stands beside this table.
      - congestion estimate 0.91
      - not run
      - 20,590 placed
+   * - R05
+     - e1160d5
+     - global route (hold repair not finished)
+     - +1.0 after repair (-145.4 before)
+     - 0.0 after repair
+     - -200 (routed clock wires)
+     - 0
+     - not run
+     - 145,869 cells after the tree

@@ -10,65 +10,91 @@ clock of 900 MHz at the SS corner (0.63 V, 100 C).
 
 ## Status
 
-Figures come from commit d535935 (run records R01 to R03 in `runs/`) unless a row
+Figures come from commit a89070c for the RTL and from the flow stages of
+commit e1160d5 and later (run records R01 to R05 in `runs/`) unless a row
 names another source.
 
 The RTL, the reference model and the self-checking testbench are complete and
-pass. The flow reaches global placement on the designed floorplan, where
-setup misses the placed target by 22 ps (WNS -77.4 ps against -55 ps) on the
-stream input's framing path and the solver's step phase (R03). Clock tree,
-routing, GDS and the full `signoff` run are not done yet, so the design is
-**not signed off**. Table 1 lists every target of the requirements against the
-figure measured so far and the run that gave it.
+pass. Placed timing meets the placement target (func WNS -38.6 ps against
+-55 ps, R04). The clock trees are built and the global route has no
+overflow (R05), but hold after the tree is not closed (-200 ps with routed
+clock wires), detailed routing has not finished, and there is no GDS and no
+whole `signoff` run yet. The design is **not signed off**. Table 1 lists
+every target of the requirements against the figure measured so far and the
+run that gave it.
 
 Table 1. Targets against measured results.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Sustained block period, three iterations | at most 5,440 cycles | 5,169 cycles (C = 192) | bench `test=workload` |
-| Cell count against the estimate | about 50,000 | 124,618 after synthesis, 131,536 placed (see below) | R01, R03 |
-| Starting utilization | 48% | 47.8% (core 341.3 x 263.5 um, aspect 1.30) | R03 |
-| Clock `clk`, func, placed | 1.111 ns at SS, WNS no worse than -55 ps at placement | WNS -77.4 ps, TNS -2.7 ns (not met) | R03 |
-| Clock `clk`, shift; `reg_clk` | 10 ns | met, WNS +5,245 ps in shift | R03 |
+| Cell count against the estimate | about 50,000 | 124,008 after scan insertion, 130,789 placed, 145,869 after the clock tree and hold repair (see below) | R04, R05 |
+| Starting utilization | 48% | 47.9% (core 341.3 x 263.5 um, aspect 1.30) | R04 |
+| Clock `clk`, func, placed | WNS no worse than -55 ps at placement | WNS -38.6 ps, TNS -0.33 ns | R04 |
+| Clock `clk`, func, after the tree | 1.111 ns at SS | setup WNS +3.0 ps (placement estimate); +1.0 ps after repair on the global route | R05 |
+| Hold, after the tree | no violation at FF | -55.8 ps after 11,365 hold buffers (estimate); -200 ps with routed clock wires (not met) | R05 |
+| Clock `clk`, shift; `reg_clk` | 10 ns | met, WNS +5,245 ps in shift at placement | R04 |
 | Setup / hold uncertainty | 33 ps / 8 ps | in the SDC | `flow/constraints` |
-| Port budgets | 445 ps in, 500 ps out, 4.5 ns register port | in the SDC through `at_mean_arrival`; `signoff --early` passes sdc, constrained and exceptions | R03 |
-| SLVT share of cells | at most 32% | 7.5% of 131,536 placed cells | R03 |
-| M6 grid track share | at most 20% | 15.8% (650 of 4,118 tracks) | R03 |
-| M7 grid track share | at most 30% | 3.5% (187 of 5,333 tracks) | R03 |
+| Port budgets | 445 ps in, 500 ps out, 4.5 ns register port | in the SDC through `at_mean_arrival`; `signoff --early` passes sdc, constrained and exceptions | R04 (CI) |
+| SLVT share of cells | at most 32% | 9.8% of 130,789 placed cells; 8.8% of 145,869 after the tree | R04, R05 |
+| M6 grid track share | at most 20% | 15.8% (650 of 4,118 tracks) | R04 |
+| M7 grid track share | at most 30% | 3.5% (187 of 5,333 tracks) | R04 |
+| SRAM clock pins about 60 ps before the registers | about -60 ps | -107 to +53 ps (slow corner) | R05 |
+| Clock skew at the registers | reported | clk 181 ps (slow), 117 ps (fast); reg_clk 15 ps | R05 |
+| Global route overflow | none | none (M3 fullest at 34.8%) | R05 |
 | Static IR drop per rail | at most 3% | not run | open |
-| No shapes on M8, M9, V7, V8 | none | not run (no GDS yet) | open |
+| No shapes on M8, M9, V7, V8 | none | not run (no GDS yet); the check is `make check-gds` | open |
 | Setup and hold at SS and FF, both modes, routed | no violation | not run | open |
 | DRC and LVS | clean | not run | open |
-| Line and branch coverage | 90% | 99.8% lines, 99.0% branches | `signoff --only coverage` |
-| Mutants | 26 of 30 and 14 of 20 | pass, 5 survivors listed below | `signoff --only mutants` |
+| Line and branch coverage | 90% | 99.85% lines, 99.08% branches | `signoff --only coverage` on c783fab |
+| Mutants | 85% of 30 and 70% of 20 | 90% and 85%; six survivors argued equivalent below | `signoff --only mutants` on c783fab |
 
 The cell count is 2.5 times the requirement's estimate and 1.6 times the
 plan's 77,000. `COLUMN_ACCUMULATORS` moves only 5,666 cells between its two
 accepted extremes (128,697 at 256, 123,031 at 192), so no accepted value
 reaches the estimate. C is set to 192, the value nearest the estimate, which
 still holds the block period with 271 cycles to spare. The excess lies mostly
-in the pipeline registers that the 1.111 ns clock needs (25,535 flip-flops)
+in the pipeline registers that the 1.111 ns clock needs (25,881 flip-flops)
 and in the outer decoder, whose key-equation solver carries two general
 multipliers in each of its 24 lanes. The outline is sized from the
-synthesized area.
+synthesized area. The specification's ceiling for the synthesized netlist
+(1.5 times the planned 100,000) holds.
+
+The level is flat, so flat timing across a hierarchy of hardened blocks
+does not apply to it.
 
 ## Open items
 
-- Placed setup: the `in_start` to injector LFSR port path (-77 ps) and the
-  solver's `phase` fan-out; the next RTL change registers the stream inputs
-  and copies the phase per lane (R03).
-- Clock tree synthesis, routing, GDS, extraction and the full `signoff` run.
-- Static IR drop, the GDS layer check, DRC and LVS, routed timing.
-- Mutant survivors that need better tests: the iteration engine's group
-  select at start, the drain's gap counter reset, one locator bit in the
-  Chien nonzero test, the SRAM chip enable stuck high, and one phase test of
-  the solver's loading.
-- Scan shift simulation through every chain, the four-state Icarus run of the
-  whole design, and clock insertion and skew reports.
-- The whole-design four-state Icarus run has not been tried.
-- No `signoff/pending` list yet: no whole `signoff` run has been made, so its
-  misses are not known item by item. The level is flat, so flat timing across
-  a hierarchy does not apply.
+- Hold after the clock tree. The 45 clock gates leave 181 ps of skew at the
+  slow corner, and scan hops and data paths between gated and free-running
+  subtrees miss hold by up to 200 ps with routed clock wires. Next: stitch
+  the chains after the tree by clock subtree, and balance the gated
+  subtrees (R05).
+- One solver lane's phase copy also serves as the solver's own phase
+  register after synthesis and drives other lanes' `theta` registers, the
+  worst setup path with routed wires (-145 ps before repair). Next: keep
+  that register apart in the RTL.
+- Three bank SRAMs are clocked after the registers' mean instead of 60 ps
+  before it (R05).
+- Detailed routing, fill, GDS, extraction, the routed layout picture, and
+  the whole `signoff` run with its pending list. The scan shift
+  simulation, the GDS layer check and the clock report have been run on the
+  placed and tree databases only, not on a final one.
+- No IR drop analysis yet; the M7 straps are a single 0.544 um strap per
+  rail.
+- Mutant survivors, each argued equivalent (no port or register value can
+  differ): the iteration engine's group select inverted while idle
+  (`start` loads 0 anyway); the drain's gap counter reset removed (the
+  counter saturates within 15 cycles and is read only while busy; the
+  four-state run catches it, `--plant gap`); `following_in_next_word`
+  stuck at 1 (only selected in a state that cannot occur); the RS front
+  end's `list_write` stuck at 1 (a stale slot lies at or above the next
+  codeword's erasure count, which the solver never reads); the SRAM chip
+  enable stuck at 1 (only the macro's idle read output changes); and bit 6
+  of the burst-length clip in the ingress (that arm is never selected when
+  the bit is set).
+- The `clean_after_fail` case in the four-state run takes 156 s, so the
+  default four-state case is `clean`.
 
 ## Layout of the repository
 
@@ -82,7 +108,7 @@ synthesized area.
 | `model/` | Bit-exact Python reference model and its self-tests |
 | `doc/` | Specification, interface and design review (reStructuredText) |
 | `flow/` | Seven-layer stack script, constraints by mode, ORFS synthesis settings, Tcl stages |
-| `scripts/` | Project checks (floorplan and scan targets, feed points, unit runner) |
+| `scripts/` | Project checks: floorplan and scan targets, scan shift simulation, GDS layer check, clock report, four-state run, feed points, unit runner |
 | `signoff/` | Sign-off configuration, locked limits and the list of open items |
 | `runs/` | Table of runs and a record of each run that decided something |
 
@@ -101,10 +127,18 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's self-tests, regenerates the vectors and compares them with
 the committed ones, every unit testbench, `signoff run --only
-lock,design,bench` and `--only mutants`, the flow through global placement
-(`make place`), `signoff run --early` on the placed database, and the
-floorplan and scan target check. Other targets: `make kit` (seven-layer
-stack), `make synth`, `make floorplan`, `make coverage`, `make signoff`.
+lock,design,bench` and `--only mutants`, the four-state Icarus run, the
+self-tests of the project checks (each seen to fail on its bad input), the
+flow through global placement (`make place`), `signoff run --early` on the
+placed database, and the floorplan and scan target check. A clean-clone run
+took 53 minutes on 15 cores.
+
+The stages after placement are `make cts`, `grt`, `route`, `final`, `gds` and
+`report`. `make signoff` builds everything to GDS, runs the project checks
+on the final layout (`check-gds`, `scan-shift`, `clock-report`,
+`four-state`, `check-floorplan`) and then the whole `signoff` run. Other
+targets: `make kit` (seven-layer stack), `make synth`, `make floorplan`,
+`make coverage`.
 
 build/ is not committed. Point it at a cache folder before a long run
 (`ln -s /var/cache/willet-fec/build build`).
