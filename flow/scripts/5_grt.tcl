@@ -15,18 +15,24 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
+utl::redirectStringBegin
 global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
     -congestion_report_file $build_dir/5_grt_congestion.rpt -verbose
+set route_log [utl::redirectStringEnd]
+puts -nonewline $route_log
 puts "global route: [expr {[clock seconds] - $start}] s"
 
-# Detailed routing starts only from a global route without overflow. The congestion report lists each
-# overflowing cell as a marker, so a database with overflow is saved for the congestion map and the
-# stage stops.
-set markers [llength [regexp -all -inline {violation type} [read [open $build_dir/5_grt_congestion.rpt]]]]
-puts "global route overflow markers: $markers"
-if {$markers > 0} {
+# Detailed routing starts only from a global route without overflow. The total overflow is read from
+# the router's final congestion table; with overflow, the database is saved for the congestion map and
+# the stage stops.
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $route_log -> horizontal vertical overflow]} {
+    puts "FAIL: the global router's final congestion table was not found"
+    exit 1
+}
+puts "global route overflow: $overflow"
+if {$overflow > 0} {
     save_stage 5_grt_overflow
-    puts "FAIL: global routing leaves $markers overflowing cells (see $build_dir/5_grt_congestion.rpt)"
+    puts "FAIL: global routing leaves an overflow of $overflow (see $build_dir/5_grt_congestion.rpt)"
     exit 1
 }
 
