@@ -120,7 +120,7 @@ $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_drt.odb flow/scripts/6_final.tcl $(FL
 # The GDS is streamed by the platform's own KLayout script and layer map, from the final DEF placed
 # where the generated technology file expects it.
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
-	mkdir -p $(ORFS_RESULTS) $(FLOW_BUILD)/logs
+	mkdir -p $(ORFS_RESULTS) $(ORFS_WORK)/logs/asap7/willet_fec/base $(FLOW_BUILD)/logs
 	cp $(FLOW_BUILD)/6_final.def $(ORFS_RESULTS)/6_final.def
 	$(ORFS_MAKE) do-gds 2>&1 | tee $(FLOW_BUILD)/logs/6_gds.log; exit $${PIPESTATUS[0]}
 	cp $(ORFS_RESULTS)/6_final.gds $@

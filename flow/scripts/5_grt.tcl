@@ -42,7 +42,8 @@ if {$overflow > 0} {
 estimate_parasitics -global_routing
 report_stage_timing 5_grt_before_repair
 repair_design
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
+set hold_repair [expr {$grt_repair_hold ? "-hold" : ""}]
+repair_timing -setup {*}$hold_repair -setup_margin $setup_margin -hold_margin $hold_margin \
     -max_buffer_percent $max_buffer_percent -max_utilization $max_utilization
 global_route -start_incremental
 detailed_placement

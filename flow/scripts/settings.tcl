@@ -122,3 +122,11 @@ set route_congestion_iterations 30
 # ===========================================================================
 set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
                 DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# ===========================================================================
+# Repair on the routed database
+# ===========================================================================
+# Hold repair at the global route ran for over an hour on this design without finishing, so hold is
+# repaired on the routed database instead, from extracted parasitics.
+set grt_repair_hold 0
+set eco_hold_margin 5
