@@ -101,15 +101,74 @@ drives the ``theta`` registers of other lanes as well. Setup repair brought
 the design from -145.4 ps to +1.0 ps with 49 resizes and one buffer.
 
 Hold with routed clock wires is 200 ps short at worst. The hold repair of
-the global route stage ran single-threaded for over 50 minutes without
-reporting progress.
+the global route stage ran single-threaded for 90 minutes without reporting
+progress and was stopped. The stage was run again from ``4_cts.odb`` with
+setup repair only (``grt_repair_hold 0``, committed in 197d759), which is
+the database that went on to detailed routing::
+
+   [INFO RSZ-0038] Inserted 1126 buffers in 514 nets.
+   antenna violations: 0
+   timing 5_grt: setup WNS -29.1 ps, TNS -29.1 ps at slow; hold WNS -200.1 ps, TNS -47132.1 ps at fast
+
+The one setup miss left (``u_block_memory.pair_select`` to
+``u_drain.drain_row``) appeared with the incremental reroute after repair.
+
+Detailed route
+==============
+
+The detailed router crashed in track assignment, eight minutes in::
+
+   [INFO DRT-0181] Start track assignment.
+   Signal 11 received
+    3# drt::FlexTAWorker::initFixedObjs() in /usr/local/bin/openroad.bin
+
+Its list of default vias ends with ``Layer V9 default via: none``. The cut
+stack followed the stack rule literally and removed only M8, M9, V7 and V8,
+which left V9 (in the kit, the cut from M9 to the pad layer) directly above
+M7 with no via. The platform's gcd, routed globally on that stack, crashes
+the same way once a single VDD strap is drawn on M7, with the top routing
+layer at M7 or at M6. With V9 and the pad layer removed as well, the same
+case routes. The steps are kept as ``tests/cases/router_m7_strap/run.sh``.
+The stack script now removes V9 and the pad layer, and the flow has to be
+run again from synthesis on the new stack, so this run ends at the global
+route.
+
+Scan stitching by clock net
+===========================
+
+The stitching was changed to take each chain's flops one clock net at a
+time (the free-running net, or one clock gate's output), so that a scan hop
+never crosses between subtrees. The placement and tree stages were run
+again on the R04 scan database with that change alone, two threads::
+
+   [INFO RSZ-0032] Inserted 4653 hold buffers.
+   timing cts: setup WNS 2.6 ps, TNS 0.0 ps at slow; hold WNS 9.7 ps, TNS 0.0 ps at fast
+   cells 138015, SLVT 12785 (9.3% of cells, limit 32%)
+
+.. list-table:: Table 2. Tree stage, stitching by location against by clock net
+   :header-rows: 1
+
+   * - Figure
+     - By location
+     - By clock net
+   * - Hold buffers
+     - 11,365
+     - 4,653
+   * - Hold WNS at fast (ps)
+     - -55.8
+     - +9.7
+   * - Setup WNS at slow (ps)
+     - +3.0
+     - +2.6
+   * - Cells after the tree
+     - 145,869
+     - 138,015
 
 Next fixes
 ==========
 
-* Stitch the scan chains after the tree, grouped by clock subtree, so that
-  neighbours on a chain share a leaf. Half the hold misses end on scan
-  inputs.
+* Run the flow again from synthesis on the new stack with the chains
+  stitched by clock net, and judge hold again with routed clock wires.
 * Balance the clock-gate subtrees against the free-running tree (latency
   targets on the gates, or the gates placed by their loads) to bring the
   skew under 100 ps. The data-input hold misses follow the same skew.

@@ -45,6 +45,27 @@ proc serpentine {flops band} {
     return $ordered
 }
 
+# Neighbours on a chain share a clock net, so that a scan hop never crosses from a clock gate's subtree
+# to the free-running tree or to another gate's, whose latencies differ by up to 180 ps. Each chain takes
+# its flops one clock net at a time, nets from west to east by their mean position.
+proc by_clock_net {flops band} {
+    set groups {}
+    foreach flop $flops {
+        dict lappend groups [[[lindex $flop 2] findITerm CLK] getNet] $flop
+    }
+    set keyed {}
+    dict for {net members} $groups {
+        set x 0.0
+        foreach flop $members { set x [expr {$x + [lindex $flop 0]}] }
+        lappend keyed [list [expr {$x / [llength $members]}] $members]
+    }
+    set ordered {}
+    foreach group [lsort -real -index 0 $keyed] {
+        lappend ordered {*}[serpentine [lindex $group 1] $band]
+    }
+    return $ordered
+}
+
 set band [dbu 2.7]
 set chains {}
 set core_flops [lsort -integer -index 0 [dict get $domains clk]]
@@ -52,9 +73,9 @@ set core_chains [expr {$scan_chains - 1}]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
     set first [expr {$chain * [llength $core_flops] / $core_chains}]
     set last  [expr {($chain + 1) * [llength $core_flops] / $core_chains - 1}]
-    dict set chains $chain [serpentine [lrange $core_flops $first $last] $band]
+    dict set chains $chain [by_clock_net [lrange $core_flops $first $last] $band]
 }
-dict set chains $register_chain [serpentine [dict get $domains reg_clk] $band]
+dict set chains $register_chain [by_clock_net [dict get $domains reg_clk] $band]
 
 # ===========================================================================
 # Stitching
