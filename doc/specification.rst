@@ -641,7 +641,10 @@ Metal stack and power grid
 
 A build-time script copies the kit's technology LEF, RC tables and router
 settings into the build folder without M8, M9, V7 and V8 and changes
-nothing else. Routing, supplies included, stops at M7.
+nothing else, except that V9 and the pad layer go as well. In the kit V9
+joins M9 to the pad layer, so with M9 gone it would stand directly on M7
+with no via, and OpenROAD's detailed router crashes in track assignment on
+any M7 shape in such a stack. Routing, supplies included, stops at M7.
 
 The grid is planned as in Table 8. The track shares count the strap width
 plus one minimum spacing, on a 64 nm pitch for M6 and M7.

@@ -9,7 +9,7 @@ import re
 import sys
 from pathlib import Path
 
-REMOVED = re.compile(r"\b(M8|M9|V7|V8)\b")
+REMOVED = re.compile(r"\b(M8|M9|V7|V8|V9|Pad)\b")
 CUT_FILES = {
     "asap7_tech_1x_201209.lef": "lef/asap7_tech_1x_201209.lef",
     "setRC.tcl": "setRC.tcl",

@@ -8,7 +8,7 @@ import re
 import shutil
 from pathlib import Path
 
-REMOVED = ("M8", "M9", "V7", "V8")
+REMOVED = ("M8", "M9", "V7", "V8", "V9", "Pad")
 NAMES_REMOVED = re.compile(r"\b(" + "|".join(REMOVED) + r")\b")
 
 TECH_LEF = "lef/asap7_tech_1x_201209.lef"
