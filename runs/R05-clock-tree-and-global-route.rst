@@ -128,7 +128,9 @@ which left V9 (in the kit, the cut from M9 to the pad layer) directly above
 M7 with no via. The platform's gcd, routed globally on that stack, crashes
 the same way once a single VDD strap is drawn on M7, with the top routing
 layer at M7 or at M6. With V9 and the pad layer removed as well, the same
-case routes. The steps are kept as ``tests/cases/router_m7_strap/run.sh``.
+case routes. The steps are kept as ``tests/cases/router_m7_strap/run.sh``,
+which exits 139 (segmentation fault) on a copy of the stack made the old
+way and 0 on the stack of commit c43cfc3.
 The stack script now removes V9 and the pad layer, and the flow has to be
 run again from synthesis on the new stack, so this run ends at the global
 route.

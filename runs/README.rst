@@ -57,7 +57,7 @@ decided something stands beside this table.
      - 20,590 placed
    * - R05
      - e1160d5
-     - global route (hold repair not finished)
+     - global route; detailed route crashed on the stack (see record)
      - +1.0 after repair (-145.4 before)
      - 0.0 after repair
      - -200 (routed clock wires)

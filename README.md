@@ -17,11 +17,16 @@ names another source.
 The RTL, the reference model and the self-checking testbench are complete and
 pass. Placed timing meets the placement target (func WNS -38.6 ps against
 -55 ps, R04). The clock trees are built and the global route has no
-overflow (R05), but hold after the tree is not closed (-200 ps with routed
-clock wires), detailed routing has not finished, and there is no GDS and no
-whole `signoff` run yet. The design is **not signed off**. Table 1 lists
-every target of the requirements against the figure measured so far and the
-run that gave it.
+overflow (R05). Detailed routing crashed in OpenROAD's track assignment,
+because the cut stack, made exactly as the stack rule reads, left the kit's
+V9 cut directly above M7 with no via. The stack script now removes V9 and
+the pad layer as well (commit c43cfc3), and the scan chains are now
+stitched one clock net at a time, which closed hold after the tree in a
+rerun of that stage (R05). The flow has to run again from synthesis on the
+new stack, so there is no routed database, no GDS and no whole `signoff`
+run yet. The design is **not signed off**. Table 1 lists every target of
+the requirements against the figure measured so far and the run that gave
+it.
 
 Table 1. Targets against measured results.
 
@@ -32,7 +37,7 @@ Table 1. Targets against measured results.
 | Starting utilization | 48% | 47.9% (core 341.3 x 263.5 um, aspect 1.30) | R04 |
 | Clock `clk`, func, placed | WNS no worse than -55 ps at placement | WNS -38.6 ps, TNS -0.33 ns | R04 |
 | Clock `clk`, func, after the tree | 1.111 ns at SS | setup WNS +3.0 ps (placement estimate); +1.0 ps after repair on the global route | R05 |
-| Hold, after the tree | no violation at FF | -55.8 ps after 11,365 hold buffers (estimate); -200 ps with routed clock wires (not met) | R05 |
+| Hold, after the tree | no violation at FF | chains by location: -55.8 ps after 11,365 hold buffers, -200 ps with routed clock wires; chains by clock net: +9.7 ps after 4,653 hold buffers (placement estimate) | R05 |
 | Clock `clk`, shift; `reg_clk` | 10 ns | met, WNS +5,245 ps in shift at placement | R04 |
 | Setup / hold uncertainty | 33 ps / 8 ps | in the SDC | `flow/constraints` |
 | Port budgets | 445 ps in, 500 ps out, 4.5 ns register port | in the SDC through `at_mean_arrival`; `signoff --early` passes sdc, constrained and exceptions | R04 (CI) |
@@ -65,21 +70,22 @@ does not apply to it.
 
 ## Open items
 
-- Hold after the clock tree. The 45 clock gates leave 181 ps of skew at the
-  slow corner, and scan hops and data paths between gated and free-running
-  subtrees miss hold by up to 200 ps with routed clock wires. Next: stitch
-  the chains after the tree by clock subtree, and balance the gated
-  subtrees (R05).
+- The flow must run again from synthesis on the corrected seven-layer stack
+  (V9 and the pad layer removed) to reach detailed routing, fill, GDS,
+  extraction, the routed layout picture and the whole `signoff` run with
+  its pending list (R05). The scan shift simulation, the GDS layer check
+  and the clock report have run on the placed and tree databases and on a
+  GDS streamed from a placed DEF, not on a final layout.
+- Hold with routed clock wires has been measured only with chains stitched
+  by location (-200 ps). The 45 clock gates leave 181 ps of skew at the
+  slow corner; balancing the gated subtrees is the next step if hold stays
+  short once routed (R05).
 - One solver lane's phase copy also serves as the solver's own phase
   register after synthesis and drives other lanes' `theta` registers, the
   worst setup path with routed wires (-145 ps before repair). Next: keep
   that register apart in the RTL.
 - Three bank SRAMs are clocked after the registers' mean instead of 60 ps
   before it (R05).
-- Detailed routing, fill, GDS, extraction, the routed layout picture, and
-  the whole `signoff` run with its pending list. The scan shift
-  simulation, the GDS layer check and the clock report have been run on the
-  placed and tree databases only, not on a final one.
 - No IR drop analysis yet; the M7 straps are a single 0.544 um strap per
   rail.
 - Mutant survivors, each argued equivalent (no port or register value can
