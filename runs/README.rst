@@ -64,3 +64,12 @@ decided something stands beside this table.
      - 0
      - not run
      - 145,869 cells after the tree
+   * - R06
+     - c43cfc3
+     - clock tree; global route running
+     - -62.7 placed; +1.2 after the tree
+     - -1.14 placed; 0.0 after the tree
+     - +7.5 after the tree (estimate)
+     - placement estimate 1.01
+     - not run
+     - 138,195 cells after the tree

@@ -8,15 +8,18 @@ clock of 900 MHz at the SS corner (0.63 V, 100 C).
 
 ![placed layout](doc/images/placed.png)
 
+Placement density of the placed design (run R06, commit c43cfc3).
+
 ## Status
 
 Figures come from commit a89070c for the RTL and from the flow stages of
-commit e1160d5 and later (run records R01 to R05 in `runs/`) unless a row
-names another source.
+commits e1160d5 to c43cfc3 (run records R01 to R06 in `runs/`); each row
+names its run.
 
 The RTL, the reference model and the self-checking testbench are complete and
-pass. Placed timing meets the placement target (func WNS -38.6 ps against
--55 ps, R04). The clock trees are built and the global route has no
+pass. Placed timing met the placement target on the first stack (func WNS
+-38.6 ps against -55 ps, R04) but misses it on the corrected stack (-62.7
+ps, R06), on the output stage's word-load path. The clock trees are built and the global route has no
 overflow (R05). Detailed routing crashed in OpenROAD's track assignment,
 because the cut stack, made exactly as the stack rule reads, left the kit's
 V9 cut directly above M7 with no via. The stack script now removes V9 and
@@ -35,9 +38,9 @@ Table 1. Targets against measured results.
 | Sustained block period, three iterations | at most 5,440 cycles | 5,169 cycles (C = 192) | bench `test=workload` |
 | Cell count against the estimate | about 50,000 | 124,008 after scan insertion, 130,789 placed, 145,869 after the clock tree and hold repair (see below) | R04, R05 |
 | Starting utilization | 48% | 47.9% (core 341.3 x 263.5 um, aspect 1.30) | R04 |
-| Clock `clk`, func, placed | WNS no worse than -55 ps at placement | WNS -38.6 ps, TNS -0.33 ns | R04 |
+| Clock `clk`, func, placed | WNS no worse than -55 ps at placement | WNS -38.6 ps, TNS -0.33 ns on the literal stack (R04); WNS -62.7 ps, TNS -1.14 ns on the corrected stack (R06, not met) | R04, R06 |
 | Clock `clk`, func, after the tree | 1.111 ns at SS | setup WNS +3.0 ps (placement estimate); +1.0 ps after repair on the global route | R05 |
-| Hold, after the tree | no violation at FF | chains by location: -55.8 ps after 11,365 hold buffers, -200 ps with routed clock wires; chains by clock net: +9.7 ps after 4,653 hold buffers (placement estimate) | R05 |
+| Hold, after the tree | no violation at FF | chains by location: -55.8 ps after 11,365 hold buffers, -200 ps with routed clock wires (R05); chains by clock net: +7.5 ps after 5,586 hold buffers (placement estimate, R06) | R05, R06 |
 | Clock `clk`, shift; `reg_clk` | 10 ns | met, WNS +5,245 ps in shift at placement | R04 |
 | Setup / hold uncertainty | 33 ps / 8 ps | in the SDC | `flow/constraints` |
 | Port budgets | 445 ps in, 500 ps out, 4.5 ns register port | in the SDC through `at_mean_arrival`; `signoff --early` passes sdc, constrained and exceptions | R04 (CI) |
@@ -70,6 +73,10 @@ does not apply to it.
 
 ## Open items
 
+- The output stage's word-load decision fans out to all 64 bits of
+  `x_data` and misses placed setup by 62.7 ps on the corrected stack (R06).
+  The fix computes the decision a cycle early and registers it in four
+  copies; it is not on main yet.
 - The flow must run again from synthesis on the corrected seven-layer stack
   (V9 and the pad layer removed) to reach detailed routing, fill, GDS,
   extraction, the routed layout picture and the whole `signoff` run with
