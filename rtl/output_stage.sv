@@ -165,10 +165,12 @@ module output_stage
     logic [CREDIT_BITS-1:0] queue_count;
     logic [CREDIT_BITS-1:0] queue_after_pop;
     logic                   head_valid;
+    logic                   head_valid_next;
     correction_t            head;
 
     assign head            = queue[0];
     assign queue_after_pop = queue_count - CREDIT_BITS'(correction_pop);
+    assign head_valid_next = (queue_after_pop != '0) | scaled_valid;
 
     // head_valid is kept as a register beside the count, because the word
     // load decision cannot wait for a compare on the count.
@@ -178,7 +180,7 @@ module output_stage
             head_valid  <= 1'b0;
         end else begin
             queue_count <= queue_after_pop + CREDIT_BITS'(scaled_valid);
-            head_valid  <= (queue_after_pop != '0) | scaled_valid;
+            head_valid  <= head_valid_next;
         end
     end
 
@@ -200,6 +202,7 @@ module output_stage
     logic [SLOT_BITS-1:0]       slot_read_index;
     logic                       word_half;
     logic [$clog2(SLOTS+1)-1:0] slot_count;
+    logic [$clog2(SLOTS+1)-1:0] slot_count_next;
     logic                       slot_consume;
     logic                       word_available;
     logic [63:0]                slot_word;
@@ -231,6 +234,7 @@ module output_stage
     assign slot_consume   = x_load & word_half;
     assign word_available = (slot_count != '0);
     assign slot_word      = word_half ? slot_data[slot_read_index][127:64] : slot_data[slot_read_index][63:0];
+    assign slot_count_next = slot_count + read_valid - slot_consume;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -249,7 +253,7 @@ module output_stage
             if (slot_consume) begin
                 slot_read_index <= slot_read_index + SLOT_BITS'(1);
             end
-            slot_count  <= slot_count + read_valid - slot_consume;
+            slot_count  <= slot_count_next;
             read_credit <= slot_consume;
         end
     end
@@ -299,7 +303,10 @@ module output_stage
     // Word under correction
     // -----------------------------------------------------------------------
     logic        x_valid;
+    logic        x_valid_next;
     logic [63:0] x_data;
+    logic [63:0] x_loaded;
+    logic [3:0]  data_load;
     bit_number_t x_start;
     bit_number_t x_end;
     logic [6:0]  x_length;
@@ -312,8 +319,10 @@ module output_stage
     bit_number_t boundary;
     logic [5:0]  remaining;
     logic        remaining_open;
+    logic        remaining_open_next;
     logic        fail_last;
     logic        x_has_bits;
+    logic        x_has_bits_next;
 
     logic        x_info;
     logic        head_inside;
@@ -324,25 +333,31 @@ module output_stage
     logic        complete;
     logic        output_full;
 
+    function automatic logic word_finished(
+        input logic valid,
+        input logic has_bits,
+        input logic open,
+        input logic head_ready,
+        input logic head_within,
+        input logic header_due
+    );
+        return valid & (~has_bits | (open ? head_ready & ~head_within : ~header_due));
+    endfunction
+
     assign x_info = x_valid & x_has_bits;
 
     always_comb begin
         apply       = 1'b0;
         take_header = 1'b0;
-        word_done   = 1'b0;
-        if (x_valid && !x_info) begin
-            word_done = 1'b1;
-        end else if (x_info && remaining_open) begin
-            apply     = head_valid & head_inside;
-            word_done = head_valid & ~head_inside;
+        if (x_info && remaining_open) begin
+            apply = head_valid & head_inside;
         end else if (x_info) begin
             take_header = header_needed & head_valid;
-            word_done   = ~header_needed;
         end
     end
 
+    assign word_done      = word_finished(x_valid, x_has_bits, remaining_open, head_valid, head_inside, header_needed);
     assign complete       = word_done & ~output_full;
-    assign x_load         = word_available & (~x_valid | complete);
     assign correction_pop = apply | take_header;
 
     // Compares for the next cycle
@@ -468,57 +483,71 @@ module output_stage
 
     logic x_fail_start;
 
-    assign x_fail_start = ~next_first & (next_length != 7'd0) & fail_last & (next_start < boundary);
+    assign x_fail_start    = ~next_first & (next_length != 7'd0) & fail_last & (next_start < boundary);
+    assign x_valid_next    = x_load | (x_valid & ~complete);
+    assign x_has_bits_next = x_load ? (next_length != 7'd0) : x_has_bits;
+    assign x_loaded        = slot_word ^ {54'b0, carry_total};
 
     always_ff @(posedge clk) begin
         if (reset) begin
             x_valid <= 1'b0;
             carry   <= '0;
-        end else if (x_load) begin
-            x_valid <= 1'b1;
-            carry   <= '0;
         end else begin
-            if (complete) begin
-                x_valid <= 1'b0;
-            end
-            carry <= carry_total;
+            x_valid <= x_valid_next;
+            carry   <= x_load ? 10'd0 : carry_total;
         end
 
+        // Quarters, one load copy each
+        for (int q = 0; q < 4; q++) begin
+            x_data[q*16 +: 16] <= data_load[q] ? x_loaded[q*16 +: 16] : x_corrected[q*16 +: 16];
+        end
+
+        x_has_bits <= x_has_bits_next;
         if (x_load) begin
-            x_data     <= slot_word ^ {54'b0, carry_total};
-            x_start    <= next_start;
-            x_end      <= next_end;
-            x_length   <= next_length;
-            x_has_bits <= next_length != 7'd0;
-            x_first    <= next_first;
-            x_last     <= next_last;
-            x_fail     <= x_fail_start;
-        end else begin
-            x_data <= x_corrected;
-            if (take_header) begin
-                x_fail <= x_fail | head.fail;
-            end
+            x_start  <= next_start;
+            x_end    <= next_end;
+            x_length <= next_length;
+            x_first  <= next_first;
+            x_last   <= next_last;
+            x_fail   <= x_fail_start;
+        end else if (take_header) begin
+            x_fail <= x_fail | head.fail;
         end
     end
 
     // remaining_open mirrors remaining != 0 for the same reason as
     // head_valid.
+    always_comb begin
+        if (take_header) begin
+            remaining_open_next = head.count != 6'd0;
+        end else if (apply) begin
+            remaining_open_next = remaining != 6'd1;
+        end else begin
+            remaining_open_next = remaining_open;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (reset) begin
-            verdicts       <= '0;
-            boundary       <= '0;
-            remaining      <= '0;
             remaining_open <= 1'b0;
-            fail_last      <= 1'b0;
+        end else begin
+            remaining_open <= remaining_open_next;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            verdicts  <= '0;
+            boundary  <= '0;
+            remaining <= '0;
+            fail_last <= 1'b0;
         end else if (take_header) begin
-            verdicts       <= verdicts + 4'd1;
-            boundary       <= CODEWORD_START[(verdicts + 4'd1) * 18 +: 18];
-            remaining      <= head.count;
-            remaining_open <= head.count != 6'd0;
-            fail_last      <= head.fail;
+            verdicts  <= verdicts + 4'd1;
+            boundary  <= CODEWORD_START[(verdicts + 4'd1) * 18 +: 18];
+            remaining <= head.count;
+            fail_last <= head.fail;
         end else if (apply) begin
-            remaining      <= remaining - 6'd1;
-            remaining_open <= remaining != 6'd1;
+            remaining <= remaining - 6'd1;
         end else if (complete && x_last) begin
             verdicts  <= '0;
             boundary  <= '0;
@@ -582,6 +611,56 @@ module output_stage
     assign out_uncorrectable = out_valid & out_head.uncorrectable;
 
     // -----------------------------------------------------------------------
+    // Load decision
+    // -----------------------------------------------------------------------
+    // x_load is a register. Its input is the load rule applied to the state
+    // the other registers take at the same edge. out_ready comes late from
+    // the pin, so it only picks between two precomputed results.
+    logic word_available_next;
+    logic word_done_next;
+    logic full_held;
+    logic full_popped;
+    logic load_held;
+    logic load_popped;
+    logic x_load_next;
+
+    assign word_available_next = (slot_count_next != '0);
+    assign word_done_next      = word_finished(x_valid_next, x_has_bits_next, remaining_open_next,
+                                               head_valid_next, head_inside_next, header_needed_next);
+
+    assign full_held   = (out_count + {1'b0, complete}) == 2'd2;
+    assign full_popped = (out_count - {1'b0, out_valid} + {1'b0, complete}) == 2'd2;
+    assign load_held   = word_available_next & (~x_valid_next | (word_done_next & ~full_held));
+    assign load_popped = word_available_next & (~x_valid_next | (word_done_next & ~full_popped));
+    assign x_load_next = out_ready ? load_popped : load_held;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            x_load <= 1'b0;
+        end else begin
+            x_load <= x_load_next;
+        end
+    end
+
+    // Each quarter of x_data has a copy of x_load in a block of its own. The
+    // keep attribute stops synthesis from merging the copies, which it does
+    // even within one kept register.
+    for (genvar q = 0; q < 4; q++) begin : g_load_copy
+        logic load;
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                load <= 1'b0;
+            end else begin
+                load <= x_load_next;
+            end
+        end
+
+        assign data_load[q] = load;
+    end
+
+    // -----------------------------------------------------------------------
     // Checks
     // -----------------------------------------------------------------------
     always_ff @(posedge clk) begin
@@ -594,6 +673,10 @@ module output_stage
             else $error("output_stage: correction behind the current word");
             assert (!(complete && x_last && remaining != 6'd0))
             else $error("output_stage: block ended with corrections left");
+            assert (x_load == (word_available & (~x_valid | complete)))
+            else $error("output_stage: registered load differs from the load rule");
+            assert (data_load == {4{x_load}})
+            else $error("output_stage: load copies differ");
         end
     end
 
