@@ -73,3 +73,12 @@ decided something stands beside this table.
      - placement estimate 1.01
      - not run
      - 138,195 cells after the tree
+   * - R07
+     - b09175e
+     - global placement (CI run)
+     - -114.1
+     - -0.96
+     - -5.9 (ideal clocks)
+     - placement estimate 1.02
+     - not run
+     - 132,532 cells placed

@@ -8,18 +8,20 @@ clock of 900 MHz at the SS corner (0.63 V, 100 C).
 
 ![placed layout](doc/images/placed.png)
 
-Placement density of the placed design (run R06, commit c43cfc3).
+Placement density of the placed design (run R07, commit b09175e).
 
 ## Status
 
-Figures come from commit a89070c for the RTL and from the flow stages of
-commits e1160d5 to c43cfc3 (run records R01 to R06 in `runs/`); each row
+Figures come from the run records R01 to R07 in `runs/` (RTL of commits
+a89070c and b09175e, flow stages of commits e1160d5 to c43cfc3); each row
 names its run.
 
 The RTL, the reference model and the self-checking testbench are complete and
 pass. Placed timing met the placement target on the first stack (func WNS
--38.6 ps against -55 ps, R04) but misses it on the corrected stack (-62.7
-ps, R06), on the output stage's word-load path. The clock trees are built and the global route has no
+-38.6 ps against -55 ps, R04) but misses it on the corrected stack: -62.7
+ps on the output stage's word-load path (R06), and, once that path was
+registered, -114.1 ps on the synchronized core reset's fan-out (R07). The
+clock trees are built and the global route has no
 overflow (R05). Detailed routing crashed in OpenROAD's track assignment,
 because the cut stack, made exactly as the stack rule reads, left the kit's
 V9 cut directly above M7 with no via. The stack script now removes V9 and
@@ -38,13 +40,13 @@ Table 1. Targets against measured results.
 | Sustained block period, three iterations | at most 5,440 cycles | 5,169 cycles (C = 192) | bench `test=workload` |
 | Cell count against the estimate | about 50,000 | 124,008 after scan insertion, 130,789 placed, 145,869 after the clock tree and hold repair (see below) | R04, R05 |
 | Starting utilization | 48% | 47.9% (core 341.3 x 263.5 um, aspect 1.30) | R04 |
-| Clock `clk`, func, placed | WNS no worse than -55 ps at placement | WNS -38.6 ps, TNS -0.33 ns on the literal stack (R04); WNS -62.7 ps, TNS -1.14 ns on the corrected stack (R06, not met) | R04, R06 |
+| Clock `clk`, func, placed | WNS no worse than -55 ps at placement | WNS -38.6 ps, TNS -0.33 ns on the literal stack (R04); on the corrected stack -62.7 ps (R06) and, with the output stage fixed, -114.1 ps, TNS -0.96 ns, all on the reset fan-out (R07, not met) | R04, R06, R07 |
 | Clock `clk`, func, after the tree | 1.111 ns at SS | setup WNS +3.0 ps (placement estimate); +1.0 ps after repair on the global route | R05 |
 | Hold, after the tree | no violation at FF | chains by location: -55.8 ps after 11,365 hold buffers, -200 ps with routed clock wires (R05); chains by clock net: +7.5 ps after 5,586 hold buffers (placement estimate, R06) | R05, R06 |
 | Clock `clk`, shift; `reg_clk` | 10 ns | met, WNS +5,245 ps in shift at placement | R04 |
 | Setup / hold uncertainty | 33 ps / 8 ps | in the SDC | `flow/constraints` |
 | Port budgets | 445 ps in, 500 ps out, 4.5 ns register port | in the SDC through `at_mean_arrival`; `signoff --early` passes sdc, constrained and exceptions | R04 (CI) |
-| SLVT share of cells | at most 32% | 9.8% of 130,789 placed cells; 8.8% of 145,869 after the tree | R04, R05 |
+| SLVT share of cells | at most 32% | 7.4% of 132,532 placed cells (R07); 9.3% of 138,195 after the tree (R06) | R06, R07 |
 | M6 grid track share | at most 20% | 15.8% (650 of 4,118 tracks) | R04 |
 | M7 grid track share | at most 30% | 3.5% (187 of 5,333 tracks) | R04 |
 | SRAM clock pins about 60 ps before the registers | about -60 ps | -107 to +53 ps (slow corner) | R05 |
@@ -73,10 +75,9 @@ does not apply to it.
 
 ## Open items
 
-- The output stage's word-load decision fans out to all 64 bits of
-  `x_data` and misses placed setup by 62.7 ps on the corrected stack (R06).
-  The fix computes the decision a cycle early and registers it in four
-  copies; it is not on main yet.
+- Placed setup misses by 114.1 ps on the synchronized core reset, which
+  reaches every unit from one flop in one cycle (R07). Next: register the
+  reset once more inside each large unit, as the delay line does.
 - The flow must run again from synthesis on the corrected seven-layer stack
   (V9 and the pad layer removed) to reach detailed routing, fill, GDS,
   extraction, the routed layout picture and the whole `signoff` run with
