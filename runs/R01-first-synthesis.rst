@@ -1,6 +1,6 @@
-=====================================
+======================================
 R01 First synthesis at C = 256 and 192
-=====================================
+======================================
 
 Purpose
 =======

@@ -1,6 +1,6 @@
-=========================
+==========================
 R02 First global placement
-=========================
+==========================
 
 Purpose
 =======

@@ -1,6 +1,6 @@
-=================================
+==================================
 R04 Placement after the last fixes
-=================================
+==================================
 
 Purpose
 =======

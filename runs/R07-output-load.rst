@@ -1,6 +1,6 @@
-=============================
+=================================
 R07 Registered word-load decision
-=============================
+=================================
 
 Purpose
 =======
