@@ -50,3 +50,20 @@ With chains stitched by clock net the tree stage closes both setup and
 hold on the placement estimate with half the hold buffers of R05 (5,586
 against 11,365). The SRAM clock pins land between 102 ps before and 75 ps
 after the registers' mean, as in R05.
+
+Global route
+============
+
+::
+
+   Total         11839066       2814706           23.77%             0 /  0 /  0
+   global route overflow: 0
+   timing 5_grt_before_repair: setup WNS -281.7 ps, TNS -16511.9 ps at slow; hold WNS -95.5 ps, TNS -33948.1 ps at fast
+
+The corrected stack routes globally without overflow. Before repair, the
+worst setup path ends at a bank SRAM's write data, driven by one OA21x2
+through 99 fF with an 816 ps slew, and the SRAM's own clock buffer shows
+196 ps, its input wire reaching back to a trunk buffer about 140 um away.
+The repair of this stage had not finished when the session's runs ended.
+The first needs only the repair; the second calls for a dedicated early
+branch for the far SRAMs, as named in R05.

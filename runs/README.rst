@@ -66,11 +66,11 @@ decided something stands beside this table.
      - 145,869 cells after the tree
    * - R06
      - c43cfc3
-     - clock tree; global route running
-     - -62.7 placed; +1.2 after the tree
+     - global route (repair not finished)
+     - -62.7 placed; +1.2 after the tree; -281.7 on the global route before repair
      - -1.14 placed; 0.0 after the tree
      - +7.5 after the tree (estimate)
-     - placement estimate 1.01
+     - 0
      - not run
      - 138,195 cells after the tree
    * - R07

@@ -67,8 +67,8 @@ still holds the block period with 271 cycles to spare. The excess lies mostly
 in the pipeline registers that the 1.111 ns clock needs (25,881 flip-flops)
 and in the outer decoder, whose key-equation solver carries two general
 multipliers in each of its 24 lanes. The outline is sized from the
-synthesized area. The specification's ceiling for the synthesized netlist
-(1.5 times the planned 100,000) holds.
+synthesized area. The sign-off size check, at most 1.5 times the 100,000
+cells that the locked limits plan, holds.
 
 The level is flat, so flat timing across a hierarchy of hardened blocks
 does not apply to it.
