@@ -565,9 +565,12 @@ Resets
 ======
 
 Each reset is asynchronous at its pin and passes a two-flop synchronizer in
-its own domain. The logic behind it enters reset within three rising edges
-of its clock after the pin falls and leaves it within three rising edges
-after the pin rises. ``reg_rst_n`` must be held low for at least three
+its own domain. The core logic behind ``rst_n`` enters reset within four
+rising edges of ``clk`` after the pin falls and leaves it within four rising
+edges after the pin rises: after the synchronizer, the core reset is
+registered once more in one copy for each unit. The register port behind
+``reg_rst_n`` enters and leaves reset within three rising edges of
+``reg_clk``. ``reg_rst_n`` must be held low for at least three
 ``reg_clk`` cycles. ``rst_n`` must be held low for at least 40 ns (four
 ``reg_clk`` cycles), because the register port can only tell an access that
 was performed before a shorter core reset from one that was not. Table 9

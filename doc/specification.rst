@@ -539,11 +539,14 @@ corners.
 
 ``rst_n`` and ``reg_rst_n`` pass a two-flop synchronizer each
 (``reset_sync``) and are then used as synchronous resets, because the kit's
-scan flops have no asynchronous reset. The delay line sits far from the
-synchronizer and registers the core reset once more before it fans out. It
-enters and leaves reset one cycle after the rest of the core, which no port
-can see, because the drain and the output stage offer it nothing in that
-cycle. Each clock gate (``clock_gate``, the
+scan flops have no asynchronous reset. The synchronized core reset is
+registered once more in one copy for each unit (thirteen flops at the top
+level, kept apart in synthesis), so that no single flop drives the reset
+logic of the whole die within one cycle; every unit sees the same reset
+cycle. The delay line sits far from the synchronizer and registers its copy
+once more before it fans out. It enters and leaves reset one cycle after the
+rest of the core, which no port can see, because the drain and the output
+stage offer it nothing in that cycle. Each clock gate (``clock_gate``, the
 kit's ICG cell) is forced open while its domain is in reset, so every flop
 behind it sees clock edges during reset.
 

@@ -319,6 +319,10 @@ module key_equation_solver
 
     assign step_end_next = ((state_next == LOAD) || (state_next == SOLVE)) && (phase_next == 2'd3);
 
+    // The keep attribute stops synthesis from merging this register with a
+    // lane's phase copy, which would put the central control on that lane's
+    // corner of the die.
+    (* keep *)
     always_ff @(posedge clk) begin
         if (reset) begin
             state <= IDLE;

@@ -42,6 +42,38 @@ module willet_fec #(
         .reset (reset)
     );
 
+    // Reset distribution. The synchronized core reset is registered once more
+    // in one copy for each unit before it fans out, so no single flop drives
+    // the whole die's reset logic within one cycle. The copies are kept apart
+    // in synthesis. Every unit sees the same reset cycle.
+    localparam int UNIT_REGISTER_PORT       = 0;
+    localparam int UNIT_INGRESS             = 1;
+    localparam int UNIT_BLOCK_WRITER        = 2;
+    localparam int UNIT_BANK_SEQUENCER      = 3;
+    localparam int UNIT_BLOCK_MEMORY        = 4;
+    localparam int UNIT_ITERATION_ENGINE    = 5;
+    localparam int UNIT_DRAIN               = 6;
+    localparam int UNIT_RS_FRONT_END        = 7;
+    localparam int UNIT_DELAY_LINE          = 8;
+    localparam int UNIT_KEY_EQUATION_SOLVER = 9;
+    localparam int UNIT_CHIEN_FORNEY        = 10;
+    localparam int UNIT_OUTPUT_STAGE        = 11;
+    localparam int UNIT_REGISTER_FILE       = 12;
+    localparam int UNITS                    = 13;
+
+    logic [UNITS-1:0] unit_reset;
+
+    for (genvar u = 0; u < UNITS; u++) begin : g_unit_reset
+        logic copy;
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+            copy <= reset;
+        end
+
+        assign unit_reset[u] = copy;
+    end
+
     reset_sync u_reg_reset_sync (
         .clk   (reg_clk),
         .rst_n (reg_rst_n),
@@ -80,7 +112,7 @@ module willet_fec #(
         .reg_ack           (reg_ack),
         .reg_rdata         (reg_rdata),
         .clk               (clk),
-        .reset             (reset),
+        .reset             (unit_reset[UNIT_REGISTER_PORT]),
         .test_enable       (scan_enable),
         .access            (access),
         .access_write      (access_write),
@@ -106,7 +138,7 @@ module willet_fec #(
 
     ingress u_ingress (
         .clk                 (clk),
-        .reset               (reset),
+        .reset               (unit_reset[UNIT_INGRESS]),
         .test_enable         (scan_enable),
         .in_data             (in_data),
         .in_valid            (in_valid),
@@ -133,7 +165,7 @@ module willet_fec #(
 
     block_writer u_block_writer (
         .clk             (clk),
-        .reset           (reset),
+        .reset           (unit_reset[UNIT_BLOCK_WRITER]),
         .row_valid       (row_valid),
         .row_index       (row_index),
         .row_data        (row_data),
@@ -159,7 +191,7 @@ module willet_fec #(
 
     bank_sequencer u_bank_sequencer (
         .clk          (clk),
-        .reset        (reset),
+        .reset        (unit_reset[UNIT_BANK_SEQUENCER]),
         .fill_done    (fill_done),
         .fill_bank    (fill_bank),
         .bank_free    (bank_free),
@@ -186,7 +218,7 @@ module willet_fec #(
 
     block_memory u_block_memory (
         .clk                (clk),
-        .reset              (reset),
+        .reset              (unit_reset[UNIT_BLOCK_MEMORY]),
         .engine_bank        (engine_bank),
         .engine_read_valid  (engine_read_valid),
         .engine_read_row    (engine_read_row),
@@ -213,7 +245,7 @@ module willet_fec #(
         .COLUMN_ACCUMULATORS (COLUMN_ACCUMULATORS)
     ) u_iteration_engine (
         .clk                (clk),
-        .reset              (reset),
+        .reset              (unit_reset[UNIT_ITERATION_ENGINE]),
         .test_enable        (scan_enable),
         .start              (engine_start),
         .done               (engine_done),
@@ -238,7 +270,7 @@ module willet_fec #(
 
     drain u_drain (
         .clk               (clk),
-        .reset             (reset),
+        .reset             (unit_reset[UNIT_DRAIN]),
         .test_enable       (scan_enable),
         .start             (drain_start),
         .busy              (drain_busy),
@@ -270,7 +302,7 @@ module willet_fec #(
 
     rs_front_end u_rs_front_end (
         .clk              (clk),
-        .reset            (reset),
+        .reset            (unit_reset[UNIT_RS_FRONT_END]),
         .test_enable      (scan_enable),
         .drain_valid      (drain_valid),
         .drain_ready      (drain_ready),
@@ -296,7 +328,7 @@ module willet_fec #(
 
     delay_line u_delay_line (
         .clk             (clk),
-        .reset           (reset),
+        .reset           (unit_reset[UNIT_DELAY_LINE]),
         .test_enable     (scan_enable),
         .drain_valid     (drain_valid),
         .drain_ready     (drain_ready),
@@ -319,7 +351,7 @@ module willet_fec #(
 
     key_equation_solver u_key_equation_solver (
         .clk              (clk),
-        .reset            (reset),
+        .reset            (unit_reset[UNIT_KEY_EQUATION_SOLVER]),
         .test_enable      (scan_enable),
         .synd_valid       (synd_valid),
         .synd_ready       (synd_ready),
@@ -349,7 +381,7 @@ module willet_fec #(
 
     chien_forney u_chien_forney (
         .clk           (clk),
-        .reset         (reset),
+        .reset         (unit_reset[UNIT_CHIEN_FORNEY]),
         .test_enable   (scan_enable),
         .key_valid     (key_valid),
         .key_ready     (key_ready),
@@ -371,7 +403,7 @@ module willet_fec #(
     // Output stage
     output_stage u_output_stage (
         .clk               (clk),
-        .reset             (reset),
+        .reset             (unit_reset[UNIT_OUTPUT_STAGE]),
         .test_enable       (scan_enable),
         .read_valid        (delay_read_valid),
         .read_data         (delay_read_data),
@@ -395,7 +427,7 @@ module willet_fec #(
     // Registers and counters
     register_file u_register_file (
         .clk                 (clk),
-        .reset               (reset),
+        .reset               (unit_reset[UNIT_REGISTER_FILE]),
         .test_enable         (scan_enable),
         .access              (access),
         .access_write        (access_write),

@@ -92,9 +92,11 @@ module four_state_tb;
     // ======================================================================
     // Unknown-output monitors
     // ======================================================================
-    // Each domain enters reset within three edges of its pin falling and a
+    // The core enters reset within four clk edges of rst_n falling and the
+    // register port within three reg_clk edges of reg_rst_n falling; a
     // registered output follows one edge later, so sampling starts at the
-    // fifth edge with the pin low and never stops.
+    // sixth core edge and the fifth port edge with the pin low and never
+    // stops.
     int  core_reset_edges = 0;
     int  port_reset_edges = 0;
     bit  core_sampling    = 0;
@@ -107,7 +109,7 @@ module four_state_tb;
         if (rst_n === 1'b0) begin
             core_reset_edges++;
         end
-        if (core_reset_edges >= 5) begin
+        if (core_reset_edges >= 6) begin
             core_sampling = 1;
         end
         if (core_sampling) begin
