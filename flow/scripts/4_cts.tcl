@@ -63,88 +63,134 @@ foreach inst [[block] getInsts] {
     lappend drivers [list $inst $x $y [get_property [get_pins [$inst getName]/Y] arrival_max_rise]]
 }
 
-# Each SRAM gets a buffer of its own beside its clock pin, so that the tree net it joins carries only
-# that buffer's input. The driver is chosen from the predicted arrival, then chosen again once with the
-# measured error of the first choice taken off the target.
-proc choose_driver {drivers x y target} {
-    global sram_clock_reach sram_wire_delay sram_buffer_delay
+# Each SRAM clock pin is driven by a short chain of its own: a launch buffer beside the chosen tree
+# buffer, so that the tree buffer carries only one buffer input more; a local buffer beside the SRAM's
+# clock pin, which drives the pin's 25 fF over a short wire; and between them a repeater for every
+# sram_clock_segment um of the distance beyond the first segment. The long wires then carry only
+# buffer inputs. The driver is chosen by the predicted arrival at the pin: the driver's arrival, the
+# chain's buffer delays and a wire delay per micron. Each round measures the arrival and adds the
+# measured error, spread over the distance, to that SRAM's wire delay for the next choice, so that the
+# correction carries over to a driver at another distance. A late arrival counts twice as much as an
+# early one, because it takes from the SRAM's input hold.
+proc chain_length {distance} {
+    global sram_clock_segment
+    return [expr {2 + max(0, int(ceil($distance / $sram_clock_segment)) - 1)}]
+}
+
+proc predicted_arrival {driver x y per_um} {
+    global sram_buffer_delay
+    lassign $driver inst bx by arrival
+    set distance [microns [expr {abs($bx - $x) + abs($by - $y)}]]
+    set predicted [expr {$arrival + [chain_length $distance] * $sram_buffer_delay + $per_um * $distance}]
+    return [list $predicted $distance]
+}
+
+proc choose_driver {drivers x y target per_um} {
+    global sram_clock_reach
     set best ""
     foreach driver $drivers {
-        lassign $driver inst bx by arrival
-        set distance [microns [expr {abs($bx - $x) + abs($by - $y)}]]
+        lassign [predicted_arrival $driver $x $y $per_um] predicted distance
         if {$distance > $sram_clock_reach} continue
-        set predicted [expr {$arrival + $sram_wire_delay * $distance + $sram_buffer_delay}]
-        set error [expr {abs($predicted - $target)}]
-        if {$best eq "" || $error < $best_error} {
-            set best [list $inst $predicted $distance]
-            set best_error $error
+        set error [expr {$predicted - $target}]
+        set cost [expr {$error > 0 ? 2 * $error : -$error}]
+        if {$best eq "" || $cost < $best_cost} {
+            set best [list [lindex $driver 0] $predicted $distance]
+            set best_cost $cost
         }
     }
     return $best
 }
 
 set master [[ord::get_db] findMaster $sram_clock_buffer]
-set sram_buffers {}
+set sram_places {}
 foreach pair $sram_clock_pins {
     lassign $pair iterm old_net
     set sram [[$iterm getInst] getName]
     set box [[$iterm getInst] getBBox]
     lassign [$iterm getAvgXY] - x y
     if {$x - [$box xMin] < [$box xMax] - $x} {
-        set buffer_x [expr {[$box xMin] - [dbu $macro_halo] - [$master getWidth]}]
+        set local_x [expr {[$box xMin] - [dbu $macro_halo] - [$master getWidth]}]
     } else {
-        set buffer_x [expr {[$box xMax] + [dbu $macro_halo]}]
+        set local_x [expr {[$box xMax] + [dbu $macro_halo]}]
     }
-    set buffer [odb::dbInst_create [block] $master sram_clkbuf_[incr sram_count]]
-    $buffer setLocation $buffer_x [expr {$y - [$master getHeight] / 2}]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create [block] sram_clknet_$sram_count]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    dict set sram_buffers $sram [list $buffer $x $y]
+    dict set sram_places $sram [list $iterm $x $y $local_x [expr {$y - [$master getHeight] / 2}]]
 }
-detailed_placement
 
-# Each round aims at the target less the error measured for that SRAM in the round before, and the
-# driver that came nearest over all rounds is kept.
-set corrections {}
+# Replaces each SRAM's chain by one from the chosen driver, and legalizes the new buffers.
+set sram_chains {}
+proc build_chains {choices} {
+    global sram_places sram_chains master
+    dict for {sram choice} $choices {
+        lassign [dict get $sram_places $sram] iterm x y local_x local_y
+        if {[dict exists $sram_chains $sram]} {
+            lassign [dict get $sram_chains $sram] insts nets
+            foreach inst $insts { odb::dbInst_destroy $inst }
+            foreach net $nets { odb::dbNet_destroy $net }
+        }
+        set driver [lindex $choice 0]
+        set count [chain_length [lindex $choice 2]]
+        lassign [$driver getLocation] launch_x launch_y
+        set launch_x [expr {$launch_x + [[$driver getMaster] getWidth]}]
+        set input_net [[$driver findITerm Y] getNet]
+        set insts {}
+        set nets {}
+        for {set i 0} {$i < $count} {incr i} {
+            set fraction [expr {double($i) / ($count - 1)}]
+            set buffer [odb::dbInst_create [block] $master sram_clkbuf_[incr ::sram_buffer_count]]
+            $buffer setLocation [expr {round($launch_x + $fraction * ($local_x - $launch_x))}] \
+                [expr {round($launch_y + $fraction * ($local_y - $launch_y))}]
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $input_net
+            set input_net [odb::dbNet_create [block] sram_clknet_$::sram_buffer_count]
+            $input_net setSigType CLOCK
+            [$buffer findITerm Y] connect $input_net
+            lappend insts $buffer
+            lappend nets $input_net
+        }
+        if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+        $iterm connect $input_net
+        dict set sram_chains $sram [list $insts $nets]
+    }
+    detailed_placement
+}
+
+set wire_delay {}
+dict for {sram place} $sram_places { dict set wire_delay $sram $sram_wire_delay }
 set kept {}
 for {set round 1} {$round <= $sram_clock_rounds} {incr round} {
     set choices {}
-    dict for {sram place} $sram_buffers {
-        lassign $place buffer x y
-        set aim $target
-        if {[dict exists $corrections $sram]} { set aim [expr {$target - [dict get $corrections $sram]}] }
-        set choice [choose_driver $drivers $x $y $aim]
+    dict for {sram place} $sram_places {
+        lassign $place iterm x y
+        set choice [choose_driver $drivers $x $y $target [dict get $wire_delay $sram]]
         if {$choice eq ""} {
             puts "FAIL: no tree buffer within $sram_clock_reach um of $sram"
             exit 1
         }
         dict set choices $sram $choice
     }
-    dict for {sram choice} [expr {$round < $sram_clock_rounds ? $choices : $kept}] {
-        set input [[lindex [dict get $sram_buffers $sram] 0] findITerm A]
-        if {[$input getNet] ne "NULL"} { $input disconnect }
-        $input connect [[[lindex $choice 0] findITerm Y] getNet]
-    }
+    build_chains [expr {$round < $sram_clock_rounds ? $choices : [dict map {sram choice} $kept {lrange $choice 0 2}]}]
     estimate_parasitics -placement
     report_wns
     if {$round == $sram_clock_rounds} break
     dict for {sram choice} $choices {
         lassign $choice driver predicted distance
         set measured [get_property [get_pins $sram/clk] arrival_max_rise]
-        dict set corrections $sram [expr {$measured - $predicted}]
-        set miss [expr {abs($measured - $target)}]
-        if {![dict exists $kept $sram] || $miss < [lindex [dict get $kept $sram] 3]} {
-            dict set kept $sram [list $driver $predicted $distance $miss]
+        set error [expr {$measured - $predicted}]
+        if {$distance > 1.0} {
+            dict set wire_delay $sram [expr {max(0.0, [dict get $wire_delay $sram] + $error / $distance)}]
         }
-        puts [format "round %d: %s/clk from %s (%.1f um), predicted %.1f ps, measured %.1f ps, %.1f ps from the target" \
-            $round $sram [$driver getName] $distance $predicted $measured [expr {$measured - $target}]]
+        set miss [expr {$measured - $target}]
+        set cost [expr {$miss > 0 ? 2 * $miss : -$miss}]
+        if {![dict exists $kept $sram] || $cost < [lindex [dict get $kept $sram] 4]} {
+            dict set kept $sram [list $driver $predicted $distance $miss $cost]
+        }
+        puts [format "round %d: %s/clk from %s (%.1f um, %d buffers), predicted %.1f ps, measured %.1f ps, %+.1f ps from the target" \
+            $round $sram [$driver getName] $distance [chain_length $distance] $predicted $measured $miss]
     }
 }
 dict for {sram choice} $kept {
-    puts [format "kept: %s/clk from %s, %.1f ps from the target" $sram [[lindex $choice 0] getName] [lindex $choice 3]]
+    puts [format "kept: %s/clk from %s (%.1f um, %d buffers), %+.1f ps from the target" $sram \
+        [[lindex $choice 0] getName] [lindex $choice 2] [chain_length [lindex $choice 2]] [lindex $choice 3]]
 }
 
 foreach pair $sram_clock_pins {

@@ -40,8 +40,11 @@ if {$overflow > 0} {
 # Repair on global-route parasitics
 # ===========================================================================
 estimate_parasitics -global_routing
+report_clock_arrivals
 report_stage_timing 5_grt_before_repair
+report_failing_endpoints 5_grt_before_repair
 repair_design
+puts "repair_design: [expr {[clock seconds] - $start}] s"
 set hold_repair [expr {$grt_repair_hold ? "-hold" : ""}]
 repair_timing -setup {*}$hold_repair -setup_margin $setup_margin -hold_margin $hold_margin \
     -max_buffer_percent $max_buffer_percent -max_utilization $max_utilization
@@ -69,6 +72,7 @@ global_connect
 estimate_parasitics -global_routing
 report_clock_arrivals
 report_stage_timing 5_grt
+report_failing_endpoints 5_grt
 report_cell_share
 write_guides $build_dir/5_grt.guide
 save_stage 5_grt

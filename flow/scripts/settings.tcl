@@ -92,11 +92,16 @@ set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75
 set clock_root_buffer      BUFx16f_ASAP7_75t_L
 set clock_cluster_size     20
 set clock_cluster_diameter 45
+# SRAM clock pins: target 60 ps before the registers' mean arrival. Each pin is driven by a chain from
+# a free-running tree buffer at most 250 um away: a launch buffer beside the tree buffer, a local buffer
+# beside the pin, and a repeater for every 110 um beyond the first. The first choice assumes 0.3 ps/um
+# of wire and 25 ps a buffer; later rounds correct the wire delay from what they measure.
 set sram_clock_advance     60
-set sram_clock_reach       150
-set sram_wire_delay        0.2
-set sram_buffer_delay      75
-set sram_clock_buffer      BUFx4_ASAP7_75t_L
+set sram_clock_reach       250
+set sram_clock_segment     110
+set sram_wire_delay        0.3
+set sram_buffer_delay      25
+set sram_clock_buffer      BUFx12f_ASAP7_75t_L
 set sram_clock_rounds      5
 
 # ===========================================================================

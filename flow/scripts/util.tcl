@@ -196,3 +196,33 @@ proc report_stage_timing {stage} {
     puts [format "timing %s: setup WNS %.1f ps, TNS %.1f ps at slow; hold WNS %.1f ps, TNS %.1f ps at fast (report %s)" \
         $stage [expr {1e12 * $setup_wns}] [expr {1e12 * $setup_tns}] [expr {1e12 * $hold_wns}] [expr {1e12 * $hold_tns}] $report]
 }
+
+# Failing endpoints of each check, counted by the kind of cell they end on (an SRAM, a clock gate or
+# a register) with the worst slack of each kind, in ps.
+proc report_failing_endpoints {stage {limit 20000}} {
+    foreach {check scene} {max slow min fast} {
+        set kinds {}
+        foreach path [find_timing_paths -path_delay $check -scenes $scene -group_path_count $limit \
+                          -endpoint_path_count 1 -slack_max 0] {
+            set pin [get_property $path endpoint]
+            if {[catch {get_property [get_cells -of_objects $pin] ref_name} master]} {
+                set kind port
+            } elseif {[string match fakeram* $master]} {
+                set kind "SRAM $master"
+            } elseif {[string match ICG* $master]} {
+                set kind "clock gate"
+            } else {
+                set kind register
+            }
+            set slack [get_property $path slack]
+            dict incr counts $kind
+            if {![dict exists $kinds $kind] || $slack < [dict get $kinds $kind]} { dict set kinds $kind $slack }
+        }
+        set name [expr {$check eq "max" ? "setup" : "hold"}]
+        dict for {kind worst} $kinds {
+            puts [format "failing %s %s: %d endpoints on %s, worst %.1f ps" $stage $name [dict get $counts $kind] $kind $worst]
+        }
+        if {![dict size $kinds]} { puts "failing $stage $name: none" }
+        unset -nocomplain counts
+    }
+}
