@@ -605,13 +605,16 @@ Macro placement
 ---------------
 
 Each bank is a cluster of two by two macros, ``2 x 33.25 + 25 = 91.5`` um
-wide and ``2 x 84 = 168`` um tall. Its left column is mirrored, so the pin
-edges of all four macros face a channel of 25 um inside the cluster, which
-holds that bank's read registers and write multiplexers. Bank 0 stands in
+wide and ``2 x 84 + 2.16 = 170.16`` um tall. Its left column is mirrored,
+so the pin edges of all four macros face a channel of 25 um inside the
+cluster, which holds that bank's read registers and write multiplexers. The
+two macros of a column stand 2.16 um apart (8 rows, 45 M4 tracks), so the
+wire to the lowest pin of the upper macro clears the macro below by more
+than the M4 spacing. Bank 0 stands in
 the north-west corner and bank 1 in the north-east corner, both flush with
 the core edges.
 
-The south band under the clusters is ``240 - 168 = 72`` um tall, too short
+The south band under the clusters is about ``240 - 170 = 70`` um tall, too short
 for an 84 um macro upright, and a macro turned by 90 degrees would put its
 M4 supply stripes parallel to the M5 straps. The delay-line pair therefore
 stands upright between the clusters, flush with the north edge, as a block

@@ -35,7 +35,7 @@ endef
 FLOW_TCL  := flow/scripts/settings.tcl flow/scripts/util.tcl
 SDC_FILES := flow/constraints/func.sdc flow/constraints/shift.sdc flow/constraints/common.sdc flow/constraints/flow.sdc
 
-.PHONY: kit check-kit synth floorplan place cts grt route final gds report early check-floorplan feed-points
+.PHONY: kit check-kit synth floorplan place cts grt route eco final gds report early check-floorplan feed-points
 
 # ===========================================================================
 # Seven-layer kit
@@ -101,6 +101,7 @@ $(FLOW_BUILD)/3_place_%.rpt: $(FLOW_BUILD)/3_place.odb flow/scripts/3_report.tcl
 cts:    $(FLOW_BUILD)/4_cts.odb
 grt:    $(FLOW_BUILD)/5_grt.odb
 route:  $(FLOW_BUILD)/5_drt.odb
+eco:    $(FLOW_BUILD)/5_eco.odb
 final:  $(FLOW_BUILD)/6_final.odb
 gds:    $(FLOW_BUILD)/6_final.gds
 report: $(FLOW_BUILD)/6_final_func_timing.rpt $(FLOW_BUILD)/6_final_shift_timing.rpt
@@ -114,7 +115,10 @@ $(FLOW_BUILD)/5_grt.odb: $(FLOW_BUILD)/4_cts.odb flow/scripts/5_grt.tcl $(FLOW_T
 $(FLOW_BUILD)/5_drt.odb: $(FLOW_BUILD)/5_grt.odb flow/scripts/5_drt.tcl $(FLOW_TCL)
 	$(call run_stage,,5_drt,5_drt)
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_drt.odb flow/scripts/6_final.tcl $(FLOW_TCL)
+$(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_drt.odb flow/scripts/5_eco.tcl $(FLOW_TCL) $(SDC_FILES)
+	$(call run_stage,,5_eco,5_eco)
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_eco.odb flow/scripts/6_final.tcl $(FLOW_TCL)
 	$(call run_stage,,6_final,6_final)
 
 # The GDS is streamed by the platform's own KLayout script and layer map, from the final DEF placed

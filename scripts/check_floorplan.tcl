@@ -111,7 +111,7 @@ if {![llength $problems]} {
             if {![near [dict get $upper yMax] $top $tolerance]} { lappend problems "bank $bank is not flush with the north edge" }
         }
         foreach {upper lower} [list $upper_left $lower_left $upper_right $lower_right] {
-            if {![near [dict get $lower xMin] [dict get $upper xMin] $tolerance] || ![near [dict get $lower yMax] [dict get $upper yMin] $tolerance]} {
+            if {![near [dict get $lower xMin] [dict get $upper xMin] $tolerance] || ![near [dict get $lower yMax] [expr {[dict get $upper yMin] - $bank_row_gap}] $tolerance]} {
                 lappend problems "bank $bank: a column is not stacked"
             }
         }

@@ -26,12 +26,12 @@ proc place_ram {inst x y orientation} {
 # Bank clusters
 # ===========================================================================
 # Each pair (ram0 and ram1, ram2 and ram3) holds one row, left half in the first macro. The pairs stand
-# one above the other, and the left column is mirrored so that every pin edge faces the cluster's channel.
+# one above the other, bank_row_gap apart, and the left column is mirrored so that every pin edge faces the cluster's channel.
 set ram [dict get $macros bank0.0]
 set ram_width  [microns [[$ram getMaster] getWidth]]
 set ram_height [microns [[$ram getMaster] getHeight]]
 set upper_row  [expr {$core_top - $ram_height}]
-set lower_row  [expr {$core_top - 2 * $ram_height}]
+set lower_row  [expr {$core_top - 2 * $ram_height - $bank_row_gap}]
 set cluster_width [expr {2 * $ram_width + $bank_channel}]
 
 foreach bank {0 1} {

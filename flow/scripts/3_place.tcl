@@ -30,9 +30,10 @@ source flow/scripts/scan_stitch.tcl
 # ===========================================================================
 # Repair and legalization
 # ===========================================================================
-# The chains add long scan wires, so slew and load are repaired after the stitching.
+# The chains add long scan wires, so slew and load are repaired after the stitching, with a margin for
+# routed wires that come out longer than estimated.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin
 puts "repair: [expr {[clock seconds] - $start}] s"
 detailed_placement
 check_placement -verbose

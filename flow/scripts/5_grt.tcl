@@ -43,14 +43,16 @@ estimate_parasitics -global_routing
 report_clock_arrivals
 report_stage_timing 5_grt_before_repair
 report_failing_endpoints 5_grt_before_repair
-repair_design
-puts "repair_design: [expr {[clock seconds] - $start}] s"
-set hold_repair [expr {$grt_repair_hold ? "-hold" : ""}]
-repair_timing -setup {*}$hold_repair -setup_margin $setup_margin -hold_margin $hold_margin \
-    -max_buffer_percent $max_buffer_percent -max_utilization $max_utilization
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/5_grt_congestion_repair.rpt
+if {$grt_repair} {
+    repair_design
+    puts "repair_design: [expr {[clock seconds] - $start}] s"
+    set hold_repair [expr {$grt_repair_hold ? "-hold" : ""}]
+    repair_timing -setup {*}$hold_repair -setup_margin $setup_margin -hold_margin $hold_margin \
+        -max_buffer_percent $max_buffer_percent -max_utilization $max_utilization
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build_dir/5_grt_congestion_repair.rpt
+}
 puts "repair: [expr {[clock seconds] - $start}] s"
 
 # ===========================================================================

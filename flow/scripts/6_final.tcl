@@ -2,7 +2,11 @@
 # 6_final.tcl : fill, final database, DEF and netlist
 # ---------------------------------------------------------------------------
 source flow/scripts/util.tcl
-open_stage $build_dir/5_drt.odb
+# The final views come from the repaired database; FINAL_FROM names another routed stage (5_drt) for
+# a first pass that skips the repair.
+set final_from [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "5_eco"}]
+puts "final views from $final_from.odb"
+open_stage $build_dir/$final_from.odb
 
 # ===========================================================================
 # Fill

@@ -24,24 +24,10 @@ report_stage_timing 6_final_$mode
 report_cell_share
 
 # ===========================================================================
-# Routing summary
+# Picture of the routed design
 # ===========================================================================
+# The detailed router's log gives the wire length on each layer (logs/5_drt.log).
 if {$mode eq "func"} {
-    set lengths {}
-    foreach net [[block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set wire [$net getWire]
-        if {$wire eq "NULL"} continue
-        foreach shape [$wire getShapes] {
-            if {[$shape isVia]} continue
-            set layer [[$shape getTechLayer] getName]
-            set kind [expr {[$net getSigType] eq "CLOCK" ? "clock" : "signal"}]
-            dict incr lengths "$kind $layer" [expr {max([$shape getDX], [$shape getDY])}]
-        }
-    }
-    foreach key [lsort [dict keys $lengths]] {
-        puts [format "wire %-12s %10.1f um" $key [microns [dict get $lengths $key]]]
-    }
     save_image -width 1000 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
         $build_dir/6_final.png
 }

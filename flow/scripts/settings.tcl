@@ -29,6 +29,11 @@ set bank_channel   25.0
 set delay_channel  24.5
 set macro_halo     2.0
 set row_min_width  5.0
+# Vertical gap between the two stacked macros of each column. Stacked edge to edge, the wire to the
+# lowest read-data pin of the upper macro ran within M4 spacing of the macro below (four Metal Spacing
+# faults that the detailed router kept through 57 iterations, run record R08). 2.16 um is 8 rows and
+# 45 M4 tracks, so the lower macros stay on the row and track grids.
+set bank_row_gap   2.16
 
 # ===========================================================================
 # Pins
@@ -112,6 +117,11 @@ set setup_margin       0
 set hold_margin        10
 set max_buffer_percent 20
 set max_utilization    70
+# Electrical repair at placement keeps this share (percent) of the slew and load limits in hand: routed
+# wires came out longer than the placement estimate, and the first extraction (run record R08) found
+# 872 slew and 4 load violations, among them a 580 ps slew on SRAM write-data inputs.
+set place_slew_margin  20
+set place_cap_margin   20
 
 # ===========================================================================
 # Routing
@@ -119,19 +129,34 @@ set max_utilization    70
 # Extra capacity reserved on the low layers, where the cell pins crowd the tracks.
 set signal_layers       M2-M7
 set route_adjustments   {M2 0.30 M3 0.20 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
-set route_end_iteration 64
+# R08's detailed route reached its last four violations at iteration 7 and kept them to iteration 64.
+set route_end_iteration 30
 set route_congestion_iterations 30
 
 # ===========================================================================
 # Fill
 # ===========================================================================
-set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-                DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Decaps first, then plain fillers, in each of the three flavours the netlist uses: the filler placer
+# fills a gap only with a cell of the implant its neighbours have (DPL-0050 "No fillers found for
+# LVTN" with RVT fill alone).
+set fill_cells {}
+foreach flavour {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
 
 # ===========================================================================
 # Repair on the routed database
 # ===========================================================================
-# Hold repair at the global route ran for over an hour on this design without finishing, so hold is
-# repaired on the routed database instead, from extracted parasitics.
+# Repair at the global route is off. With global-route parasitics, every repeater that repair_design
+# inserts re-runs the incremental global router, whose overflow count walks the whole grid
+# (FastRouteCore::run under ensureWireParasitic, seen in a stack trace), and the repair made no
+# progress in 10 minutes on 138,789 nets; hold repair there ran for over an hour. Setup, hold and
+# electrical repair are done on the routed database instead, from extracted parasitics (5_eco.tcl).
+set grt_repair      0
 set grt_repair_hold 0
 set eco_hold_margin 5
+# The detailed route of the repaired nets stops after this many iterations: the first full route met its
+# last 4 violations at iteration 7 and kept them through iteration 64.
+set eco_route_end_iteration 12

@@ -162,6 +162,9 @@ proc report_clock_arrivals {} {
         foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "direction == input"] {
             if {![get_property $pin is_clock]} continue
             set arrival [get_property $pin arrival_max_rise]
+            # A pin that no clock edge reaches in this mode (behind a gate held by case analysis) has
+            # no arrival.
+            if {[string match -nocase *inf* $arrival]} continue
             if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
                 lappend srams [list [get_full_name $pin] $arrival]
             } else {
