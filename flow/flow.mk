@@ -118,8 +118,11 @@ $(FLOW_BUILD)/5_drt.odb: $(FLOW_BUILD)/5_grt.odb flow/scripts/5_drt.tcl $(FLOW_T
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_drt.odb flow/scripts/5_eco.tcl $(FLOW_TCL) $(SDC_FILES)
 	$(call run_stage,,5_eco,5_eco)
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_eco.odb flow/scripts/6_final.tcl $(FLOW_TCL)
-	$(call run_stage,,6_final,6_final)
+# The final views come from the repaired database; FINAL_FROM=5_drt takes them from the detailed route
+# alone, for a first pass before the repair.
+FINAL_FROM ?= 5_eco
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/$(FINAL_FROM).odb flow/scripts/6_final.tcl $(FLOW_TCL)
+	$(call run_stage,FINAL_FROM=$(FINAL_FROM),6_final,6_final)
 
 # The GDS is streamed by the platform's own KLayout script and layer map, from the final DEF placed
 # where the generated technology file expects it.

@@ -1,9 +1,11 @@
 # ---------------------------------------------------------------------------
-# 5_eco.tcl : timing and electrical repair on the routed database
+# 5_eco.tcl : timing and electrical repair from extracted wires, then a second route
 # ---------------------------------------------------------------------------
-# The routed wires are extracted, and the repair works from those parasitics: electrical limits
-# first, then setup and hold. Only new and resized cells move, and only the nets on them are routed
-# again, so the rest of the detailed route stands.
+# The routed wires of the first route are extracted, and the repair works from those parasitics:
+# electrical limits first, then setup and hold. The repaired netlist is then routed again in full, the
+# global route first, since this OpenROAD cannot route only the changed nets of a routed database
+# (run record R09: its incremental global route there takes every routed wire off the capacity and
+# leaves guides that miss the pins of the unchanged nets, on which the detailed router stops).
 source flow/scripts/util.tcl
 open_stage $build_dir/5_drt.odb
 set ::clock_tree_built 1
@@ -13,9 +15,9 @@ set start [clock seconds]
 # ===========================================================================
 # Extracted timing
 # ===========================================================================
-# The kit has one set of extraction rules, so both corners read the same parasitics.
-# Placement estimates are made first, so that nets the repair creates or changes get an estimate of
-# their own; the extracted parasitics then replace them on every routed net.
+# The kit has one set of extraction rules, so both corners read the same parasitics. Placement
+# estimates are made first, so that nets the repair creates or changes get an estimate of their own;
+# the extracted parasitics then replace them on every routed net.
 proc extract_and_read {name} {
     global build_dir
     define_process_corner -ext_model_index 0 X
@@ -35,68 +37,49 @@ puts "extraction: [expr {[clock seconds] - $start}] s"
 # ===========================================================================
 # Repair
 # ===========================================================================
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-set existing {}
-foreach inst [[block] getInsts] { dict set existing [$inst getName] [[$inst getMaster] getName] }
-
-# The incremental global route records every net the repair changes. The repair's parasitics come from
-# the placement estimate and the extracted wires, not from the global router: with global-route
-# parasitics, each inserted repeater re-runs the router over the whole grid (see the global-route
-# stage).
+# The guides of the first route are dropped, since the routing that follows starts again. The
+# incremental global route is opened around the repair only so that the router's records of the nets
+# stay whole while the resizer edits them (without it, the first edit ends in a crash in
+# GlobalRouter::addDirtyNet). With the router open, the resizer builds the trees of rebuffered nets
+# from global routes, which do not exist for new nets (RSZ-0074), so setup is repaired by sizing alone:
+# no rebuffering, cloning, pin swaps or buffer removal. Hold buffers and electrical repair are not
+# affected.
+foreach net [[block] getNets] { $net clearGuides }
 global_route -start_incremental
 repair_design
 puts "repair_design: [expr {[clock seconds] - $start}] s"
-# Pin swaps and buffer removal change the nets of cells that keep their master, which the selection of
-# nets to route again below would not find, so both are left out.
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $eco_hold_margin \
     -max_buffer_percent $max_buffer_percent -max_utilization $max_utilization \
-    -skip_pin_swap -skip_buffer_removal
+    -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
 puts "repair: [expr {[clock seconds] - $start}] s"
-
-# Cells that kept their master are locked around the legalization, so only new and resized cells move.
-set locked {}
-foreach inst [[block] getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $existing $name]} continue
-    if {[dict get $existing $name] ne [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
 detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 global_connect
+global_route -end_incremental -allow_congestion -congestion_iterations $eco_congestion_iterations
+report_cell_share
 
-# Every net on a new or resized cell loses its wires and is routed again.
-set changed 0
-set rerouted 0
-foreach inst [[block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $existing $name] && [dict get $existing $name] eq [[$inst getMaster] getName]} continue
-    incr changed
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr rerouted
-        }
-    }
+# ===========================================================================
+# Second route
+# ===========================================================================
+foreach net [[block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "new or resized cells: $changed; nets routed again: $rerouted"
-global_route -end_incremental -congestion_report_file $build_dir/5_eco_congestion.rpt
-
-# ===========================================================================
-# Detailed route of the changed nets
-# ===========================================================================
-detailed_route -output_drc $build_dir/5_eco_violations.rpt -droute_end_iter $eco_route_end_iteration -verbose 1
+set overflow [global_route_all 5_eco]
+puts "global route: [expr {[clock seconds] - $start}] s"
+if {$overflow > 0} {
+    save_stage 5_eco_overflow
+    puts "FAIL: the second global route leaves an overflow of $overflow (see $build_dir/5_eco_congestion.rpt)"
+    exit 1
+}
+detailed_route -output_drc $build_dir/5_eco_violations.rpt -droute_end_iter $route_end_iteration \
+    -drc_report_iter_step 10 -verbose 1
 puts "detailed route: [expr {[clock seconds] - $start}] s"
+set antenna_violations [check_antennas -report_file $build_dir/5_eco_antennas.rpt]
+puts "antenna violations: $antenna_violations"
 if {![design_is_routed]} {
-    puts "FAIL: the design has unrouted nets after the repair"
+    puts "FAIL: the design has unrouted nets after the second route"
     exit 1
 }
 
@@ -104,7 +87,7 @@ if {![design_is_routed]} {
 # Reports
 # ===========================================================================
 extract_and_read 5_eco_after
+report_clock_arrivals
 report_stage_timing 5_eco
 report_failing_endpoints 5_eco
-report_cell_share
 save_stage 5_eco

@@ -10,26 +10,11 @@ set start [clock seconds]
 # ===========================================================================
 # Global route
 # ===========================================================================
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-pin_access
-utl::redirectStringBegin
-global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
-    -congestion_report_file $build_dir/5_grt_congestion.rpt -verbose
-set route_log [utl::redirectStringEnd]
-puts -nonewline $route_log
+set overflow [global_route_all 5_grt]
 puts "global route: [expr {[clock seconds] - $start}] s"
 
-# Detailed routing starts only from a global route without overflow. The total overflow is read from
-# the router's final congestion table; with overflow, the database is saved for the congestion map and
-# the stage stops.
-if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $route_log -> horizontal vertical overflow]} {
-    puts "FAIL: the global router's final congestion table was not found"
-    exit 1
-}
-puts "global route overflow: $overflow"
+# Detailed routing starts only from a global route without overflow; with overflow, the database is
+# saved for the congestion map and the stage stops.
 if {$overflow > 0} {
     save_stage 5_grt_overflow
     puts "FAIL: global routing leaves an overflow of $overflow (see $build_dir/5_grt_congestion.rpt)"

@@ -157,6 +157,6 @@ foreach flavour {R L SL} {
 set grt_repair      0
 set grt_repair_hold 0
 set eco_hold_margin 5
-# The detailed route of the repaired nets stops after this many iterations: the first full route met its
-# last 4 violations at iteration 7 and kept them through iteration 64.
-set eco_route_end_iteration 12
+# The incremental global route that closes the repair only keeps the router's records whole; the second
+# route that follows starts again, so two overflow iterations are enough.
+set eco_congestion_iterations 2

@@ -229,3 +229,28 @@ proc report_failing_endpoints {stage {limit 20000}} {
         unset -nocomplain counts
     }
 }
+
+# ===========================================================================
+# Global route
+# ===========================================================================
+# Global route of every net with the project's layers and adjustments. The overflow is read from the
+# router's final congestion table and returned; a missing table stops the stage.
+proc global_route_all {stage} {
+    global build_dir signal_layers clock_layers route_adjustments route_congestion_iterations
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    foreach {layer adjustment} $route_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    pin_access
+    utl::redirectStringBegin
+    global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
+        -congestion_report_file $build_dir/${stage}_congestion.rpt -verbose
+    set route_log [utl::redirectStringEnd]
+    puts -nonewline $route_log
+    if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $route_log -> horizontal vertical overflow]} {
+        puts "FAIL: the global router's final congestion table was not found"
+        exit 1
+    }
+    puts "global route overflow: $overflow"
+    return $overflow
+}
