@@ -84,7 +84,7 @@ project-checks: checks-selftest check-gds scan-shift clock-report four-state che
 # Full sign-off, from a clean checkout
 # ---------------------------------------------------------------------------
 # The project checks run first; the signoff verdict is the last line.
-signoff: gds report project-checks
+signoff: gds report views project-checks
 	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS)
 
 clean:

@@ -35,7 +35,7 @@ endef
 FLOW_TCL  := flow/scripts/settings.tcl flow/scripts/util.tcl
 SDC_FILES := flow/constraints/func.sdc flow/constraints/shift.sdc flow/constraints/common.sdc flow/constraints/flow.sdc
 
-.PHONY: kit check-kit synth floorplan place cts grt route eco final gds report early check-floorplan feed-points
+.PHONY: kit check-kit synth floorplan place cts grt route eco final gds report views early check-floorplan feed-points
 
 # ===========================================================================
 # Seven-layer kit
@@ -134,6 +134,13 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
 
 $(FLOW_BUILD)/6_final_%_timing.rpt: $(FLOW_BUILD)/6_final.odb flow/scripts/6_report.tcl $(SDC_FILES)
 	$(call run_stage,REPORT_MODE=$* QT_QPA_PLATFORM=offscreen,6_report,6_report_$*)
+
+# Hand-off views: abstract LEF, a timing model for each corner and the func SDC, from the final layout
+# and its func extraction.
+views: $(FLOW_BUILD)/willet_fec_slow.lib $(FLOW_BUILD)/willet_fec_fast.lib
+
+$(FLOW_BUILD)/willet_fec_%.lib: $(FLOW_BUILD)/6_final_func_timing.rpt flow/scripts/6_views.tcl $(SDC_FILES)
+	$(call run_stage,VIEW_CORNER=$*,6_views,6_views_$*)
 
 # ===========================================================================
 # Checks on the placed design

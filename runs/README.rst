@@ -82,3 +82,13 @@ decided something stands beside this table.
      - placement estimate 1.02
      - not run
      - 132,532 cells placed
+   * - R08
+     - 78c4f00 (flow of 32c701b and the uncommitted repair stage)
+     - detailed route and first-pass final views; repair stopped in its
+       incremental global route
+     - +6.4 placed; +10.8 after the tree; -85.6 extracted
+     - 0.0 placed; -2.33 extracted
+     - -93.4 extracted
+     - 0
+     - 4 router violations (M4 Metal Spacing)
+     - 131,019 cells placed, 135,662 after the tree

@@ -6,15 +6,18 @@ source flow/scripts/settings.tcl
 # ===========================================================================
 # Loading a stage
 # ===========================================================================
-proc open_stage {database} {
+# Both corners by default; a session that writes one corner's view loads that corner alone.
+proc open_stage {database {corners {slow fast}}} {
     global orfs_vars thread_count dont_use_cells env
     source $orfs_vars
     set_thread_count $thread_count
     read_db $database
 
-    define_corners slow fast
-    foreach file $::env(SLOW_LIB_FILES) { read_liberty -corner slow $file }
-    foreach file $::env(FAST_LIB_FILES) { read_liberty -corner fast $file }
+    define_corners {*}$corners
+    foreach corner $corners {
+        set variable [string toupper $corner]_LIB_FILES
+        foreach file $::env($variable) { read_liberty -corner $corner $file }
+    }
     source $::env(SET_RC_TCL)
     set_dont_use $dont_use_cells
 }
