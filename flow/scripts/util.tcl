@@ -79,22 +79,38 @@ proc find_macros {} {
     return $found
 }
 
+# Logic cells (no macros, taps, end caps, fill or decaps), their SLVT count, and the area of the logic
+# cells and of the macros in um^2.
 proc count_cells {} {
     set cells 0
     set slvt 0
+    set cell_area 0.0
+    set macro_area 0.0
     foreach inst [[block] getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} continue
+        set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+            continue
+        }
+        if {[$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} continue
         if {[string match TAPCELL* [$master getName]]} continue
         incr cells
+        set cell_area [expr {$cell_area + $area}]
         if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
     }
-    return [list $cells $slvt]
+    return [list $cells $slvt $cell_area $macro_area]
 }
 
+# Cell count, SLVT share and utilization, the last as the floorplan defines it: logic cells and macros
+# over the core area.
 proc report_cell_share {} {
-    lassign [count_cells] cells slvt
+    lassign [count_cells] cells slvt cell_area macro_area
+    set core [[block] getCoreArea]
+    set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
     puts [format "cells %d, SLVT %d (%.1f%% of cells, limit 32%%)" $cells $slvt [expr {100.0 * $slvt / max($cells, 1)}]]
+    puts [format "utilization %.1f%%: logic cells %.0f um2, macros %.0f um2, core %.0f um2" \
+        [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
 }
 
 # ===========================================================================
