@@ -2,9 +2,8 @@
 # 6_final.tcl : fill, final database, DEF and netlist
 # ---------------------------------------------------------------------------
 source flow/scripts/util.tcl
-# The final views come from the repaired database; FINAL_FROM names another routed stage (5_drt) for
-# a first pass that skips the repair.
-set final_from [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "5_eco"}]
+# FINAL_FROM names the routed stage the final views come from (5_drt or 5_eco; see flow.mk).
+set final_from [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "5_drt"}]
 puts "final views from $final_from.odb"
 open_stage $build_dir/$final_from.odb
 
