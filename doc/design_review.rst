@@ -94,7 +94,9 @@ document is named.
        with the engine below it (section 9.2).
      - Floorplan script, early sign-off on the placed database, and the
        floorplan check in CI.
-     - Passed at global placement (run record R02): floorplan check and early sign-off.
+     - Passed at global placement (run record R02): floorplan check and
+       early sign-off; again on the final floorplan of run record R09, whose
+       layout routes with no overflow and no router violation.
    * - DR-8
      - With a write-back delay of 9 and an odd gap between passes, row 0 of
        the next pass reads pair 0 in the cycle row 508 is written to it.

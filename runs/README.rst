@@ -5,7 +5,10 @@ Runs
 Each row is one run of the flow on the full design. Slack figures are from
 the flow's own timing report at the stage reached (SS corner, 5% derates,
 33 ps setup uncertainty), not from ``signoff``. A record of each run that
-decided something stands beside this table.
+decided something stands beside this table. ``signoff.csv`` holds the
+main figures of the last whole sign-off run; it is written by ``signoff run
+signoff/willet_fec.toml --record`` (run R09), and later whole runs are
+compared with it.
 
 .. list-table:: Table 1. Runs
    :header-rows: 1
@@ -92,3 +95,14 @@ decided something stands beside this table.
      - 0
      - 4 router violations (M4 Metal Spacing)
      - 131,019 cells placed, 135,662 after the tree
+   * - R09
+     - fc48d11 (final views and repair stage of b39d965)
+     - detailed route with no violation, final views, GDS, whole sign-off
+       run (FAIL: rtl, slack, clocks, electrical); repair stage routed
+       globally, its detailed route stopped
+     - -4.6 placed; +1.8 after the tree; -10.4 extracted
+     - -0.01 placed; -0.03 extracted
+     - -56.2 extracted
+     - 0
+     - 0 router violations; DRC check passed
+     - 133,089 cells placed, 140,601 final; 21,761 um2 of logic cells

@@ -3,9 +3,9 @@
 # ---------------------------------------------------------------------------
 # The routed wires of the first route are extracted, and the repair works from those parasitics:
 # electrical limits first, then setup and hold. The repaired netlist is then routed again in full, the
-# global route first, since this OpenROAD cannot route only the changed nets of a routed database
-# (run record R09: its incremental global route there takes every routed wire off the capacity and
-# leaves guides that miss the pins of the unchanged nets, on which the detailed router stops).
+# global route first: on a small routed test design (run record R09), this OpenROAD's incremental
+# global route of a routed database took every routed wire off the capacity and left guides that
+# missed the pins of the unchanged nets, on which the detailed router crashed.
 source flow/scripts/util.tcl
 open_stage $build_dir/5_drt.odb
 set ::clock_tree_built 1
@@ -73,15 +73,7 @@ if {$overflow > 0} {
     puts "FAIL: the second global route leaves an overflow of $overflow (see $build_dir/5_eco_congestion.rpt)"
     exit 1
 }
-detailed_route -output_drc $build_dir/5_eco_violations.rpt -droute_end_iter $route_end_iteration \
-    -drc_report_iter_step 10 -verbose 1
-puts "detailed route: [expr {[clock seconds] - $start}] s"
-set antenna_violations [check_antennas -report_file $build_dir/5_eco_antennas.rpt]
-puts "antenna violations: $antenna_violations"
-if {![design_is_routed]} {
-    puts "FAIL: the design has unrouted nets after the second route"
-    exit 1
-}
+detailed_route_all 5_eco
 
 # ===========================================================================
 # Reports

@@ -273,3 +273,23 @@ proc global_route_all {stage} {
     puts "global route overflow: $overflow"
     return $overflow
 }
+
+# ===========================================================================
+# Detailed route
+# ===========================================================================
+# Detailed route of the whole design from the current guides, then the antenna check; unrouted nets stop
+# the stage.
+proc detailed_route_all {stage} {
+    global build_dir signal_layers clock_layers route_end_iteration
+    set start [clock seconds]
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    detailed_route -output_drc $build_dir/${stage}_violations.rpt -output_maze $build_dir/${stage}_maze.log \
+        -droute_end_iter $route_end_iteration -drc_report_iter_step 10 -verbose 1
+    puts "detailed route: [expr {[clock seconds] - $start}] s"
+    set antenna_violations [check_antennas -report_file $build_dir/${stage}_antennas.rpt]
+    puts "antenna violations: $antenna_violations"
+    if {![design_is_routed]} {
+        puts "FAIL: the design has unrouted nets after $stage"
+        exit 1
+    }
+}

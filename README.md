@@ -6,96 +6,123 @@ one OTU3 receive port. It is one flat hardened block, `willet_fec`, with ten
 SRAM macros, built for ASAP7 cut to seven metal layers (M1 to M7) and a core
 clock of 900 MHz at the SS corner (0.63 V, 100 C).
 
-![placed layout](doc/images/placed.png)
+![routed layout](doc/images/routed.png)
 
-Placement density of the placed design (run R07, commit b09175e).
+The routed design of run R09 (commit fc48d11): the two bank clusters of
+four SRAMs at the north-west and north-east, the delay-line pair between
+them at the north edge, the logic below. Cyan is M6, pink M5 and M7;
+supply nets are hidden.
 
 ## Status
 
-Figures come from the run records R01 to R07 in `runs/` (RTL of commits
-a89070c and b09175e, flow stages of commits e1160d5 to c43cfc3); each row
-names its run.
+The design is **not signed off**. Figures come from run R09 (flow of
+commit fc48d11 through detailed routing, final views and repair stage of
+commit b39d965; RTL of commit 78c4f00, unchanged since) unless a row names
+another run; the run records are in `runs/`.
 
-The RTL, the reference model and the self-checking testbench are complete and
-pass. Placed timing met the placement target on the first stack (func WNS
--38.6 ps against -55 ps, R04) but misses it on the corrected stack: -62.7
-ps on the output stage's word-load path (R06), and, once that path was
-registered, -114.1 ps on the synchronized core reset's fan-out (R07). The
-clock trees are built and the global route has no
-overflow (R05). Detailed routing crashed in OpenROAD's track assignment,
-because the cut stack, made exactly as the stack rule reads, left the kit's
-V9 cut directly above M7 with no via. The stack script now removes V9 and
-the pad layer as well (commit c43cfc3), and the scan chains are now
-stitched one clock net at a time, which closed hold after the tree in a
-rerun of that stage (R05). The flow has to run again from synthesis on the
-new stack, so there is no routed database, no GDS and no whole `signoff`
-run yet. The design is **not signed off**. Table 1 lists every target of
-the requirements against the figure measured so far and the run that gave
-it.
+**RTL freeze: commit 78c4f00.** An RTL change after it needs a reason from
+a report, a review or a failing test.
+
+The RTL, the reference model and the self-checking testbench are complete
+and pass. The flow runs from RTL to GDS on the seven-layer stack: placed
+setup meets its target in both modes, global routing has no overflow, and
+detailed routing ends with no violation and no antenna fault. The GDS has
+no shape above M7. On extracted parasitics the first route misses setup by
+10.4 ps (5 endpoints) and hold by 56.2 ps (153 endpoints at FF) at func; the
+repair stage, which works from those parasitics and routes again, is
+described under Open items. The whole `signoff` run on the final views
+(R09) ends `SIGNOFF FAIL`: 24 checks pass and four fail (`rtl`, `slack`,
+`clocks`, `electrical`); each miss stands in `signoff/pending` with its
+figure and cause.
 
 Table 1. Targets against measured results.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Sustained block period, three iterations | at most 5,440 cycles | 5,169 cycles (C = 192) | bench `test=workload` |
-| Cell count against the estimate | about 50,000 | 124,008 after scan insertion, 130,789 placed, 145,869 after the clock tree and hold repair (see below) | R04, R05 |
-| Starting utilization | 48% | 47.9% (core 341.3 x 263.5 um, aspect 1.30) | R04 |
-| Clock `clk`, func, placed | WNS no worse than -55 ps at placement | WNS -38.6 ps, TNS -0.33 ns on the literal stack (R04); on the corrected stack -62.7 ps (R06) and, with the output stage fixed, -114.1 ps, TNS -0.96 ns, all on the reset fan-out (R07, not met) | R04, R06, R07 |
-| Clock `clk`, func, after the tree | 1.111 ns at SS | setup WNS +3.0 ps (placement estimate); +1.0 ps after repair on the global route | R05 |
-| Hold, after the tree | no violation at FF | chains by location: -55.8 ps after 11,365 hold buffers, -200 ps with routed clock wires (R05); chains by clock net: +7.5 ps after 5,586 hold buffers (placement estimate, R06) | R05, R06 |
-| Clock `clk`, shift; `reg_clk` | 10 ns | met, WNS +5,245 ps in shift at placement | R04 |
+| Cell count against the estimate | about 50,000 | 123,031 at first synthesis (R01); 133,089 placed, 140,601 after the tree and hold repair (see below) | R01, R09 |
+| Starting utilization | 48% | 47.9% (core 341.3 x 263.5 um, aspect 1.30) | R09 |
+| Final utilization | reported | 52.2% (logic cells 21,761 um2 and macros 25,153 um2 over a 89,934 um2 core) | R09 |
+| Clock `clk`, func, placed | WNS no worse than -55 ps at placement | WNS -4.6 ps, TNS -8.6 ps (met) | R09 |
+| Clock `clk`, func, after the tree | 1.111 ns at SS | setup WNS +1.8 ps, hold +9.9 ps after 5,711 hold buffers (placement estimate) | R09 |
+| Clock `clk`, func, routed and extracted | no violation at SS and FF | setup WNS -10.4 ps, TNS -33.9 ps; hold WNS -56.2 ps, TNS -1.65 ns (not met) | R09 |
+| Clock `clk`, shift; `reg_clk` | 10 ns | shift setup WNS +5,217 ps; hold WNS -56.2 ps (not met) | R09 |
 | Setup / hold uncertainty | 33 ps / 8 ps | in the SDC | `flow/constraints` |
-| Port budgets | 445 ps in, 500 ps out, 4.5 ns register port | in the SDC through `at_mean_arrival`; `signoff --early` passes sdc, constrained and exceptions | R04 (CI) |
-| SLVT share of cells | at most 32% | 7.4% of 132,532 placed cells (R07); 9.3% of 138,195 after the tree (R06) | R06, R07 |
-| M6 grid track share | at most 20% | 15.8% (650 of 4,118 tracks) | R04 |
-| M7 grid track share | at most 30% | 3.5% (187 of 5,333 tracks) | R04 |
-| SRAM clock pins about 60 ps before the registers | about -60 ps | -107 to +53 ps (slow corner) | R05 |
-| Clock skew at the registers | reported | clk 181 ps (slow), 117 ps (fast); reg_clk 15 ps | R05 |
-| Global route overflow | none | none (M3 fullest at 34.8%) | R05 |
-| Static IR drop per rail | at most 3% | not run | open |
-| No shapes on M8, M9, V7, V8 | none | not run (no GDS yet); the check is `make check-gds` | open |
-| Setup and hold at SS and FF, both modes, routed | no violation | not run | open |
-| DRC and LVS | clean | not run | open |
-| Line and branch coverage | 90% | 99.85% lines, 99.08% branches | `signoff --only coverage` on c783fab |
-| Mutants | 85% of 30 and 70% of 20 | 90% and 85%; six survivors argued equivalent below | `signoff --only mutants` on c783fab |
+| Port budgets | 445 ps in, 500 ps out, 4.5 ns register port | in the SDC through `at_mean_arrival`; `signoff --early` passes sdc, constrained and exceptions | R09, CI |
+| SLVT share of cells | at most 32% | 7.4% of 140,601 cells | R09 |
+| M6 grid track share | at most 20% | 15.8% (650 of 4,118 tracks) | R09 |
+| M7 grid track share | at most 30% | 3.5% (187 of 5,333 tracks) | R09 |
+| SRAM clock pins about 60 ps before the registers | about -60 ps | -99.5 to -2.2 ps, mean -53.3 ps (slow, extracted) | R09 |
+| Clock skew at the registers | reported | `clk` 226.6 ps (slow, late), 196.9 ps (fast, late); `reg_clk` 10.8 ps | R09 |
+| Global route overflow | none | none (22.5% of the capacity used) | R09 |
+| Detailed route | no violation | 0 violations after 13 iterations; 0 antenna faults | R09 |
+| No shapes on M8, M9, V7, V8 | none | none (`make check-gds`) | R09 |
+| Scan chains | 16, shift through every chain | 16 chains, 25,977 flops, 3,518 shift cycles on the final netlist (`make scan-shift`) | R09 |
+| Setup and hold at SS, TT and FF, both modes, extracted (`signoff` slack) | no violation | setup -10.4 ps at func SS (5 endpoints); hold -56.2 ps at FF, -44.9 ps at TT, -41.3 ps at SS (not met) | R09 |
+| Slew, load and port buffers (`signoff` electrical) | within limits | 1,695 pins over the 0.32 ns slew limit at SS, 851 of them in the scan-enable tree; 16 ports without a buffer (not met) | R09 |
+| Clock slew and skew at the registers (`signoff` clocks) | within limits | 14 of 16 items pass; 23 clock pins up to 155.1 ps at TT against 60 ps (not met) | R09 |
+| Static IR drop per rail | at most 3% | VDD 2.46%, VSS 2.48% (`signoff` ir, macros at 5 and 3 mW) | R09 |
+| DRC and LVS | clean | DRC passes (258 rules on 189 windows; markers only in the 14 rules that stock blocks break too); LVS passes against the LEF views | R09 |
+| Netlist against the RTL (`signoff` rtl, equiv, gatesim) | equal | equiv passes (final against synthesized netlist) and gatesim passes the bench on both netlists; rtl fails on 6,043 of 18,808 registers not paired or shown equal (not met) | R09 |
+| Power | reported | 119.3 mW at TT on the workload run | R09 |
+| Line and branch coverage | 90% | 99.85% lines, 99.10% branches | R09 |
+| Mutants | 85% of 30 and 70% of 20 | 86.7% and 85%; seven survivors argued equivalent below | R09 |
 
-The cell count is 2.5 times the requirement's estimate and 1.6 times the
+The cell count is 2.8 times the requirement's estimate and 1.8 times the
 plan's 77,000. `COLUMN_ACCUMULATORS` moves only 5,666 cells between its two
 accepted extremes (128,697 at 256, 123,031 at 192), so no accepted value
 reaches the estimate. C is set to 192, the value nearest the estimate, which
 still holds the block period with 271 cycles to spare. The excess lies mostly
-in the pipeline registers that the 1.111 ns clock needs (25,881 flip-flops)
-and in the outer decoder, whose key-equation solver carries two general
-multipliers in each of its 24 lanes. The outline is sized from the
-synthesized area. The sign-off size check, at most 1.5 times the 100,000
-cells that the locked limits plan, holds.
+in the pipeline registers that the 1.111 ns clock needs (25,897 flip-flops
+on `clk`), in the outer decoder, whose key-equation solver carries two
+general multipliers in each of its 24 lanes, and in the 8,162 buffers and
+5,711 hold buffers of placement and the tree stage. The outline is sized
+from the synthesized area. The sign-off size check, at most 1.5 times the
+100,000 cells that the locked limits plan, holds on the synthesized
+netlist.
 
 The level is flat, so flat timing across a hierarchy of hardened blocks
 does not apply to it.
 
+Own checks that stand beside `signoff`: the GDS layer check and the
+four-state Icarus run (no control output unknown after reset), each seen
+to fail on a planted bad input in `make checks-selftest`; the scan shift
+simulation on the final netlist, seen to fail on a cut chain in `make
+scan-shift-cut`; the floorplan and scan target check; the clock report
+(`make clock-report`); and the utilization, SLVT and grid track figures
+that the flow stages print. All passed on the final views of R09.
+
 ## Open items
 
-- Placed setup misses by 114.1 ps on the synchronized core reset, which
-  reaches every unit from one flop in one cycle (R07). Next: register the
-  reset once more inside each large unit, as the delay line does.
-- The flow must run again from synthesis on the corrected seven-layer stack
-  (V9 and the pad layer removed) to reach detailed routing, fill, GDS,
-  extraction, the routed layout picture and the whole `signoff` run with
-  its pending list (R05). The scan shift simulation, the GDS layer check
-  and the clock report have run on the placed and tree databases and on a
-  GDS streamed from a placed DEF, not on a final layout.
-- Hold with routed clock wires has been measured only with chains stitched
-  by location (-200 ps). The 45 clock gates leave 181 ps of skew at the
-  slow corner; balancing the gated subtrees is the next step if hold stays
-  short once routed (R05).
-- One solver lane's phase copy also serves as the solver's own phase
-  register after synthesis and drives other lanes' `theta` registers, the
-  worst setup path with routed wires (-145 ps before repair). Next: keep
-  that register apart in the RTL.
-- Three bank SRAMs are clocked after the registers' mean instead of 60 ps
-  before it (R05).
-- No IR drop analysis yet; the M7 straps are a single 0.544 um strap per
-  rail.
+- `signoff` electrical: the scan-enable tree has slews up to 5.08 ns. The
+  SDC of both modes holds `scan_enable` by case analysis, so the flow's
+  timing never sees that tree and no repair touches it. Next: repair it
+  with the case analysis lifted after the stitching and on the routed
+  database, and buffer every port before placement (16 ports meet logic
+  with no buffer).
+- `signoff` rtl: 7,328 RTL registers find no partner in the final netlist,
+  and 6,043 registers are not shown equal; `equiv` and `gatesim` pass, so
+  the register pairing is in question. The cause is not found yet.
+- `signoff` clocks: 23 clock pins exceed the 60 ps clock slew at TT.
+- Routed timing at func and in shift: hold misses by 56.2 ps (153
+  endpoints at FF, 451 at SS) and setup by 10.4 ps on 5 endpoints on the
+  extracted first route (R09). Skew at the registers grows from 112 ps on
+  the placement estimate to 227 ps on extracted wires, so the hold repair
+  of the tree stage, made on the estimate, falls short. The repair stage
+  (`make eco`) repairs from the extracted wires and routes the netlist
+  again in full, since this OpenROAD's incremental route of a routed
+  database failed on a small test design (R09). In R09 the stage repaired the extracted
+  first route to setup +11.4 ps and hold +5.0 ps (307 repeaters, two
+  threshold-voltage swaps, 128 hold buffers) and routed the result
+  globally with no overflow; its detailed route was stopped to free the
+  machine for the sign-off run, so the repaired layout is not routed yet.
+  Next: find where the extracted tree departs from the tree stage's
+  estimate (the via stacks to the leaf pins, which the estimate does not
+  count, are the first suspect), so that stage sees the routed skew.
+- SRAM clock pins: the chains land them within 17 ps of their target on
+  the placement estimate, but on extracted wires they spread from 99.5 to
+  2.2 ps before the registers' mean (slow corner).
+- The cell count stays well above the requirement's estimate (see above).
 - Mutant survivors, each argued equivalent (no port or register value can
   differ): the iteration engine's group select inverted while idle
   (`start` loads 0 anyway); the drain's gap counter reset removed (the
@@ -104,11 +131,16 @@ does not apply to it.
   stuck at 1 (only selected in a state that cannot occur); the RS front
   end's `list_write` stuck at 1 (a stale slot lies at or above the next
   codeword's erasure count, which the solver never reads); the SRAM chip
-  enable stuck at 1 (only the macro's idle read output changes); and bit 6
-  of the burst-length clip in the ingress (that arm is never selected when
-  the bit is set).
+  enable stuck at 1 (only the macro's idle read output changes); bit 6 of
+  the burst-length clip in the ingress (that arm is never selected when
+  the bit is set); and the row decoder's `syndrome_nonzero` reset to 1
+  instead of 0 (the row fail flags it feeds are shifted through all 510
+  rows of the closing pass before the drain reads them).
 - The `clean_after_fail` case in the four-state run takes 156 s, so the
   default four-state case is `clean`.
+- Hand-off views: `make views` writes the abstract LEF, a timing model for
+  each corner and the func SDC from the final layout; no consumer has read
+  them yet.
 
 ## Layout of the repository
 
@@ -145,14 +177,19 @@ lock,design,bench` and `--only mutants`, the four-state Icarus run, the
 self-tests of the project checks (each seen to fail on its bad input), the
 flow through global placement (`make place`), `signoff run --early` on the
 placed database, and the floorplan and scan target check. A clean-clone run
-took 53 minutes on 15 cores.
+of commit d3685ea took 66 minutes at low priority beside a flow run of 12
+threads (53 minutes alone on an earlier commit).
 
-The stages after placement are `make cts`, `grt`, `route`, `final`, `gds` and
-`report`. `make signoff` builds everything to GDS, runs the project checks
-on the final layout (`check-gds`, `scan-shift`, `clock-report`,
-`four-state`, `check-floorplan`) and then the whole `signoff` run. Other
-targets: `make kit` (seven-layer stack), `make synth`, `make floorplan`,
-`make coverage`.
+The stages after placement are `make cts`, `grt`, `route` (detailed
+route), `eco` (repair from extracted wires and a second route), `final`,
+`gds`, `report` and `views` (abstract LEF, timing models, SDC). The final
+views come from the first route; `make final FINAL_FROM=5_eco` takes them
+from the repair stage instead, which has not yet been carried through its
+second detailed route on this design (R09). `make signoff` builds everything to GDS and
+the views, runs the project checks on the final layout (`check-gds`,
+`scan-shift`, `clock-report`, `four-state`, `check-floorplan`) and then the
+whole `signoff` run. Other targets: `make kit` (seven-layer stack), `make
+synth`, `make floorplan`, `make coverage`.
 
 build/ is not committed. Point it at a cache folder before a long run
 (`ln -s /var/cache/willet-fec/build build`).
