@@ -240,8 +240,16 @@ The four failing checks, each now a row of ``signoff/pending``:
   under leaf buffers that see 0.36 ns at their inputs.
 - ``rtl``: 6,043 of 18,808 registers not shown equal to the RTL and 7,328
   RTL registers without a partner. ``gatesim`` passes the bench on both
-  netlists and ``equiv`` proves them equal, so the pairing of registers to
-  the RTL is in question; its cause is not found yet.
+  netlists and ``equiv`` proves them equal. The check's points file shows
+  that the unpaired registers are the bits of unpacked arrays, named in
+  another index form in the netlist::
+
+     only in the RTL: u_key_equation_solver.theta[23][42]
+     only in the final netlist: u_key_equation_solver.theta[0][100]
+
+  (1,890 each of the column decoder's ``accumulator`` and ``snapshot``, 946
+  and 847 of the Chien-Forney lists, 924 of ``theta``); the registers that
+  read them cannot be matched.
 
 Next fixes
 ==========
@@ -256,5 +264,7 @@ Next fixes
   estimate (the via stacks to the leaf pins, which the estimate does not
   count, are the first suspect), so that stage sees the routed skew and
   slew.
-- The ``rtl`` check's unpaired registers: read its pairing from the points
-  file and find which RTL names the netlist does not carry.
+- The ``rtl`` check's unpaired registers: name the flip-flops of unpacked
+  arrays after the RTL's elements in synthesis (the check's own advice is to
+  keep flip-flop names with ``splitnets`` and ``rename -wire`` before
+  ``dfflibmap``).

@@ -101,8 +101,13 @@ that the flow stages print. All passed on the final views of R09.
   database, and buffer every port before placement (16 ports meet logic
   with no buffer).
 - `signoff` rtl: 7,328 RTL registers find no partner in the final netlist,
-  and 6,043 registers are not shown equal; `equiv` and `gatesim` pass, so
-  the register pairing is in question. The cause is not found yet.
+  and 6,043 registers are not shown equal; `equiv` and `gatesim` pass. The
+  unpaired registers are the bits of the RTL's unpacked arrays (the column
+  decoder's accumulators and snapshot, the Chien-Forney lists, the
+  solver's `theta` and `delta`), which the synthesized netlist names in
+  another index form (`snapshot[0..2][0..639]` against the RTL's
+  `snapshot[0..191][0..9]`). Next: name those flip-flops after the RTL's
+  elements in synthesis.
 - `signoff` clocks: 23 clock pins exceed the 60 ps clock slew at TT.
 - Routed timing at func and in shift: hold misses by 56.2 ps (153
   endpoints at FF, 451 at SS) and setup by 10.4 ps on 5 endpoints on the
