@@ -255,8 +255,17 @@ Next fixes
 ==========
 
 - Scan-enable tree: repair its slew with the case analysis on
-  ``scan_enable`` lifted, after the stitching and again on the routed
-  database; buffer every port (``buffer_ports``) before placement.
+  ``scan_enable`` lifted. The placement stage now does so after the
+  stitching. Tried on this run's placed database alone (not yet through a
+  whole flow run)::
+
+     before: 1123 slew violations with scan_enable held
+     [INFO RSZ-0034] Found 73 slew violations.
+     [INFO RSZ-0038] Inserted 182 buffers in 73 nets.
+     after: 0 slew violations
+
+  The repair stage reads ``flow.sdc``, which leaves ``scan_enable`` free
+  already. Buffer every port (``buffer_ports``) before placement.
 - Carry the repair stage through its second detailed route (about 75
   minutes at 12 threads), with hold repaired at all three corners that
   sign-off times, and the scan-enable and clock-leaf slews in the same pass.

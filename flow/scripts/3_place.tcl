@@ -31,9 +31,13 @@ source flow/scripts/scan_stitch.tcl
 # Repair and legalization
 # ===========================================================================
 # The chains add long scan wires, so slew and load are repaired after the stitching, with a margin for
-# routed wires that come out longer than estimated.
+# routed wires that come out longer than estimated. scan_enable is freed of its case analysis for the
+# repair: held constant, its tree has no slew in the timer, and the repair left it at up to 5.08 ns
+# (sign-off of run R09).
+unset_case_analysis [get_ports scan_enable]
 estimate_parasitics -placement
 repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin
+set_case_analysis 0 [get_ports scan_enable]
 puts "repair: [expr {[clock seconds] - $start}] s"
 detailed_placement
 check_placement -verbose

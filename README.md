@@ -95,11 +95,12 @@ that the flow stages print. All passed on the final views of R09.
 ## Open items
 
 - `signoff` electrical: the scan-enable tree has slews up to 5.08 ns. The
-  SDC of both modes holds `scan_enable` by case analysis, so the flow's
-  timing never sees that tree and no repair touches it. Next: repair it
-  with the case analysis lifted after the stitching and on the routed
-  database, and buffer every port before placement (16 ports meet logic
-  with no buffer).
+  SDC of both modes holds `scan_enable` by case analysis, so the repair of
+  the placement stage skipped that tree. The placement stage now
+  repairs it with the case analysis lifted; on R09's placed database alone
+  that took the Liberty slew violations from 1,123 to 0 with 182 buffers,
+  not yet confirmed by a whole run. Next: buffer every port before
+  placement (16 ports meet logic with no buffer).
 - `signoff` rtl: 7,328 RTL registers find no partner in the final netlist,
   and 6,043 registers are not shown equal; `equiv` and `gatesim` pass. The
   unpaired registers are the bits of the RTL's unpacked arrays (the column
