@@ -10,7 +10,7 @@ clock of 900 MHz at the SS corner (0.63 V, 100 C).
 
 The routed design of run R09 (commit fc48d11): the two bank clusters of
 four SRAMs at the north-west and north-east, the delay-line pair between
-them at the north edge, the logic below. Cyan is M6, pink M5 and M7;
+them at the north edge, the logic below. Wires are coloured by layer;
 supply nets are hidden.
 
 ## Status
