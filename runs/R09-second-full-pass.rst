@@ -264,8 +264,11 @@ Next fixes
      [INFO RSZ-0038] Inserted 182 buffers in 73 nets.
      after: 0 slew violations
 
-  The repair stage reads ``flow.sdc``, which leaves ``scan_enable`` free
-  already. Buffer every port (``buffer_ports``) before placement.
+  The placement of the clean-clone CI run of commit 0f0bb1b, which has
+  the change, inserted 8,326 buffers (8,162 here), kept func WNS at
+  -4.6 ps, and left 2 pins over the Liberty slew limit, none on the
+  scan-enable tree. The repair stage reads ``flow.sdc``, which leaves
+  ``scan_enable`` free already. Buffer every port (``buffer_ports``) before placement.
 - Carry the repair stage through its second detailed route (about 75
   minutes at 12 threads), with hold repaired at all three corners that
   sign-off times, and the scan-enable and clock-leaf slews in the same pass.

@@ -97,9 +97,10 @@ that the flow stages print. All passed on the final views of R09.
 - `signoff` electrical: the scan-enable tree has slews up to 5.08 ns. The
   SDC of both modes holds `scan_enable` by case analysis, so the repair of
   the placement stage skipped that tree. The placement stage now
-  repairs it with the case analysis lifted; on R09's placed database alone
-  that took the Liberty slew violations from 1,123 to 0 with 182 buffers,
-  not yet confirmed by a whole run. Next: buffer every port before
+  repairs it with the case analysis lifted: the placed database of the
+  clean-clone CI run of commit 0f0bb1b has 2 pins over the Liberty slew
+  limit, none on that tree, against 1,123 on R09's (func WNS -4.6 ps in
+  both). Not yet through a whole run. Next: buffer every port before
   placement (16 ports meet logic with no buffer).
 - `signoff` rtl: 7,328 RTL registers find no partner in the final netlist,
   and 6,043 registers are not shown equal; `equiv` and `gatesim` pass. The
@@ -183,8 +184,7 @@ lock,design,bench` and `--only mutants`, the four-state Icarus run, the
 self-tests of the project checks (each seen to fail on its bad input), the
 flow through global placement (`make place`), `signoff run --early` on the
 placed database, and the floorplan and scan target check. A clean-clone run
-of commit d3685ea took 66 minutes at low priority beside a flow run of 12
-threads (53 minutes alone on an earlier commit).
+of commit 0f0bb1b, with an empty HOME, passed in 46 minutes on 15 cores.
 
 The stages after placement are `make cts`, `grt`, `route` (detailed
 route), `eco` (repair from extracted wires and a second route), `final`,
