@@ -36,8 +36,13 @@ export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Synthesis
 # ===========================================================================
 # The stock adder map (FAx1, HAxp5) and Yosys's own early ABC pass give slow arithmetic on ASAP7.
+# -nordff keeps registers out of memory read ports: merged into the constant table that
+# u_output_stage indexes by intake_codeword, that register came out as 19 unnamed registers behind the
+# table. -nofsm keeps each state register in the RTL's encoding: recoded one-hot, the key-equation
+# solver's state[1:0] came out as state[3:0], and the bits that kept the RTL's names no longer meant
+# what they mean there. The rtl check of sign-off could pair neither (41 registers, run R10).
 export ADDER_MAP_FILE     =
-export SYNTH_ARGS         = -noabc
+export SYNTH_ARGS         = -noabc -nordff -nofsm
 export SYNTH_HIERARCHICAL = 0
 export ABC_AREA           = 0
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/scripts/1_canonicalize.tcl
