@@ -35,6 +35,36 @@ proc centre {iterms} {
 }
 
 # ===========================================================================
+# Leaf drivers beside their registers
+# ===========================================================================
+# The tree builder places the leaf buffers of a gated clock at the tips of an H-tree drawn over all of
+# that clock's registers. Where the registers lie in a few clumps, a tip falls far from the clump it
+# drives: in R10, 31 leaf buffers stood more than 15 um (up to 50 um) from the centre of their
+# registers, all behind clock gates of the column decoder and the output stage, and their leaf wires on
+# the low layers gave 16 clock pins up to 144 ps of slew at TT. A leaf buffer farther than
+# clock_leaf_reach um from the centre of its loads moves to that centre, so that the long wire becomes
+# the branch wire ahead of it, which the tree's stronger buffer drives on the clock layers.
+set moved 0
+foreach net [[block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} continue
+    set loads [clock_loads $net]
+    if {![llength $loads]} continue
+    if {![llength [lmap load $loads { expr {[is_clock_buffer [$load getInst]] ? [continue] : $load} }]]} continue
+    lassign [centre $loads] cx cy
+    set inst [$driver getInst]
+    lassign [$driver getAvgXY] - dx dy
+    if {[microns [expr {abs($cx - $dx) + abs($cy - $dy)}]] <= $clock_leaf_reach} continue
+    $inst setLocation [expr {round($cx - [[$inst getMaster] getWidth] / 2)}] [expr {round($cy - [[$inst getMaster] getHeight] / 2)}]
+    $inst setPlacementStatus PLACED
+    incr moved
+}
+puts "leaf buffers moved to their registers: $moved"
+detailed_placement
+estimate_parasitics -placement
+
+# ===========================================================================
 # Long branches
 # ===========================================================================
 # The bank channels between the SRAM columns are long and narrow, and a tree net that feeds the leaf

@@ -98,6 +98,8 @@ set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75
 set clock_root_buffer      BUFx16f_ASAP7_75t_L
 set clock_cluster_size     20
 set clock_cluster_diameter 45
+# A leaf buffer farther than this (um, Manhattan) from the centre of its loads moves to that centre.
+set clock_leaf_reach       10
 # Long branches: a net of clock buffers reaching farther than clock_branch_span um drives them in
 # groups of clock_branch_group through buffers of its own. Leaf balance: each leaf that is early against
 # the 98th percentile of register arrivals gets a delay buffer for every 20 ps it is short, in two rounds.
@@ -158,9 +160,13 @@ foreach flavour {R L SL} {
 # Repair on global-route parasitics
 # ===========================================================================
 # Margins in ps against the global-route estimate. R09's extracted hold was 14 ps worse than its
-# global-route estimate, and its extracted setup 13 ps better.
+# global-route estimate, and its extracted setup 13 ps better. Slew and load keep this share (percent)
+# of their limits in hand: on R10's worst nets the extracted slew was 10% above the routed estimate
+# (0.64 against 0.58 ns).
 set grt_setup_margin 5
 set grt_hold_margin  20
+set grt_slew_margin  20
+set grt_cap_margin   20
 
 # ===========================================================================
 # Repair on the routed database
