@@ -109,12 +109,7 @@ report: $(FLOW_BUILD)/6_final_func_timing.rpt $(FLOW_BUILD)/6_final_shift_timing
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb flow/scripts/4_cts.tcl $(FLOW_TCL) $(SDC_FILES)
 	$(call run_stage,,4_cts,4_cts)
 
-# The first global route only gives the parasitics that the repair of 5_grt works from.
-$(FLOW_BUILD)/5_grt_first_slow.spef: $(FLOW_BUILD)/4_cts.odb flow/scripts/5_grt_first.tcl $(FLOW_TCL) $(SDC_FILES)
-	$(call run_stage,,5_grt_first,5_grt_first)
-
-$(FLOW_BUILD)/5_grt.odb: $(FLOW_BUILD)/4_cts.odb $(FLOW_BUILD)/5_grt_first_slow.spef flow/scripts/5_grt.tcl $(FLOW_TCL) \
-                         $(SDC_FILES)
+$(FLOW_BUILD)/5_grt.odb: $(FLOW_BUILD)/4_cts.odb flow/scripts/5_grt.tcl $(FLOW_TCL) $(SDC_FILES)
 	$(call run_stage,,5_grt,5_grt)
 
 $(FLOW_BUILD)/5_drt.odb: $(FLOW_BUILD)/5_grt.odb flow/scripts/5_drt.tcl $(FLOW_TCL)

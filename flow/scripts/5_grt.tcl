@@ -1,69 +1,99 @@
 # ---------------------------------------------------------------------------
-# 5_grt.tcl : repair on the first route, then the global route
+# 5_grt.tcl : global route, clock balance and repair on the routed estimate
 # ---------------------------------------------------------------------------
+# One session from the built tree to the guides of the detailed route. After the first global route,
+# every edit is routed incrementally, so the clock nets keep their routes from the balance on, and the
+# repair and the guides see the same wires. In R10 the repair worked from the parasitics of a first
+# route written to SPEF in another session: those knew neither the balance's new clock buffers nor the
+# repair's own buffers, so 205 slew violations stayed (up to 0.58 ns), the hold repair added 13,893
+# buffers, and the second full route moved the clock arrivals by up to 100 ps against the first.
 source flow/scripts/util.tcl
 open_stage $build_dir/4_cts.odb {slow typ fast}
 set ::clock_tree_built 1
 read_constraints flow
 set start [clock seconds]
 
-proc route_or_stop {stage} {
-    set overflow [global_route_all $stage]
-    if {$overflow > 0} {
-        save_stage ${stage}_overflow
-        puts "FAIL: global routing leaves an overflow of $overflow (see $::build_dir/${stage}_congestion.rpt)"
-        exit 1
-    }
-}
-
-# ===========================================================================
-# Parasitics of the first global route
-# ===========================================================================
-# The first global route's estimate of every net is read as fixed parasitics, so that the resizer never
-# reroutes: with the incremental router open, every repeater it inserts re-ran a global route whose
-# overflow count walks the whole grid, and repair made no progress in ten minutes (run R09). Placement
-# estimates come first, so that nets this stage creates get an estimate of their own. All three
-# corners that sign-off times are loaded, and the hold margin covers the difference between the
-# global-route estimate and the extracted wires.
-proc read_first_route {} {
-    global build_dir
+# Parasitics of the current global routes for every net. The estimate from placement comes first only
+# to empty the estimator's list of nets changed since its last estimate: the routed estimate leaves that
+# list as it is, and the resizer stops on a list that is not empty (EST-0104, seen on R10's tree).
+proc routed_parasitics {} {
     estimate_parasitics -placement
-    foreach corner {slow typ fast} { read_spef -corner $corner $build_dir/5_grt_first_$corner.spef }
+    estimate_parasitics -global_routing
 }
-read_first_route
-report_clock_arrivals
 
-# ===========================================================================
-# Clock balance and repair
-# ===========================================================================
-# The clock nets into the bank channels come out of the global route up to twice as long as the tree
-# stage estimated, and their leaves up to 130 ps later than it (R10), while the rest of the tree moved
-# by about 11 ps. The leaves are balanced once more from the global route, before the timing repair.
-balance_leaves 1 0 clkroute
+proc elapsed {what} {
+    puts "$what: [expr {[clock seconds] - $::start}] s"
+}
 
-# The resizer stops on parasitics changed behind it (EST-0104), so they are read again. The nets that
-# the balance changed keep their first-route parasitics without the new pins.
-read_first_route
-
-set placed [placement_snapshot]
-repair_design
-puts "repair_design: [expr {[clock seconds] - $start}] s"
-repair_timing -setup -hold -setup_margin $grt_setup_margin -hold_margin $grt_hold_margin \
-    -max_buffer_percent $max_buffer_percent -max_utilization $max_utilization
-puts "repair_timing: [expr {[clock seconds] - $start}] s"
-
-# Unchanged cells are held while the new and resized ones are legalized, so that the routes of the first
-# global route stay close to the second.
-legalize_changed $placed
-check_placement -verbose
-global_connect
-report_cell_share
+# Edits of the placement inside an incremental route: the cells that the edit added or resized are
+# legalized with the others held, and the router routes again only the nets that changed.
+proc legalize_and_route {placed stage} {
+    global build_dir
+    global_route -start_incremental
+    legalize_changed $placed
+    global_route -end_incremental -congestion_report_file $build_dir/${stage}_congestion.rpt
+    routed_parasitics
+}
 
 # ===========================================================================
 # Global route
 # ===========================================================================
-route_or_stop 5_grt
-puts "global route: [expr {[clock seconds] - $start}] s"
+set overflow [global_route_all 5_grt_first]
+elapsed "global route"
+if {$overflow > 0} {
+    save_stage 5_grt_overflow
+    puts "FAIL: global routing leaves an overflow of $overflow (see $build_dir/5_grt_first_congestion.rpt)"
+    exit 1
+}
+routed_parasitics
+report_clock_arrivals
+report_stage_timing 5_grt_first
+report_failing_endpoints 5_grt_first
+
+# ===========================================================================
+# Clock balance on the routed clock nets
+# ===========================================================================
+# The clock nets into the bank channels come out of the global route up to twice as long as the tree
+# stage estimated, and their leaves up to 130 ps later than it (R10), while the rest of the tree moved
+# by about 11 ps. The leaves are balanced again on the routed estimate, in clock_balance_rounds rounds;
+# the new delay buffers and the nets they split are routed incrementally before each round is judged.
+# On R10's tree one round took the spread from 138 to 114 ps: a leaf's new chain loads the branch
+# above it, and the round does not see that until it is routed.
+for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
+    global_route -start_incremental
+    balance_leaves 1 0 clkroute
+    global_route -end_incremental -congestion_report_file $build_dir/5_grt_balance_congestion.rpt
+    routed_parasitics
+    report_clock_arrivals
+}
+elapsed "clock balance"
+
+# ===========================================================================
+# Electrical and timing repair
+# ===========================================================================
+# The repair keeps a margin on the slew and load limits, and on setup and hold, for the difference
+# between the routed estimate and the extracted wires; all three corners that sign-off times are loaded.
+set placed [placement_snapshot]
+repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
+elapsed "repair_design"
+legalize_and_route $placed 5_grt_design
+
+set placed [placement_snapshot]
+repair_timing -setup -hold -setup_margin $grt_setup_margin -hold_margin $grt_hold_margin \
+    -max_buffer_percent $max_buffer_percent -max_utilization $max_utilization
+elapsed "repair_timing"
+legalize_and_route $placed 5_grt_timing
+
+# Legalizing moves cells, and the hold buffers lengthen nets: what either broke is repaired once more.
+set placed [placement_snapshot]
+repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
+repair_timing -setup -hold -setup_margin $grt_setup_margin -hold_margin $grt_hold_margin \
+    -max_buffer_percent $max_buffer_percent -max_utilization $max_utilization
+elapsed "second repair"
+legalize_and_route $placed 5_grt_final
+check_placement -verbose
+global_connect
+report_cell_share
 
 # ===========================================================================
 # Antennas
@@ -80,7 +110,6 @@ if {$antenna_violations > 0} {
 # ===========================================================================
 # Reports
 # ===========================================================================
-estimate_parasitics -global_routing
 report_clock_arrivals
 report_stage_timing 5_grt
 report_failing_endpoints 5_grt
