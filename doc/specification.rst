@@ -587,23 +587,36 @@ Clock tree
 ``clk`` enters on the south edge and drives 25,897 flip-flops, 44 clock gates
 and the ten SRAMs. The tree builder makes an H-tree of LVT buffers on M5 and
 M6 from the port, with leaf clusters of up to 20 flops within 45 um, and a
-subtree of its own below each clock gate. Three steps follow it, because the
+subtree of its own below each clock gate. Four steps follow it, because the
 builder's tree came out with 227 ps of skew on the extracted wires of run R09.
 
-1. Long branches. Where a net of the tree feeds clock buffers farther than
+1. Leaf buffers beside their flops. The builder places the leaf buffers of a
+   gated clock at the tips of an H-tree drawn over all of that clock's flops,
+   and where those flops lie in a few clumps a tip falls far from the clump
+   it drives (up to 50 um in R10, whose long leaf wires on M2 and M3 broke
+   the 60 ps clock slew at TT). A leaf buffer more than 10 um from the centre
+   of its flops moves to that centre, so that the long wire is driven by the
+   stronger buffer above it on the clock layers.
+2. Long branches. Where a net of the tree feeds clock buffers farther than
    50 um from its driver, its loads are split into groups of six, each
    driven by a buffer at the group's centre. These are the nets that fan out
    along the bank channels, whose far leaves were clocked up to 170 ps after
    the median flop in R09.
-2. Leaf balance. Every leaf buffer or clock gate whose flops are clocked
+3. Leaf balance. Every leaf buffer or clock gate whose flops are clocked
    earlier than the 98th percentile of all flop arrivals gets one delay
    buffer (BUFx2) for each 20 ps it is short, in two rounds on the tree
    stage's estimate.
-3. Leaf balance on the global route. The nets into the bank channels come out
+4. Leaf balance on the global route. The nets into the bank channels come out
    of the global route about twice as long as their estimate, and the
    channels' read-data registers up to 134 ps later than estimated, where the
-   rest of the tree moves by about 11 ps (run R10). The leaves are balanced
-   once more, in one round, from the first global route's parasitics.
+   rest of the tree moves by about 11 ps (run R10). Where the first global
+   route leaves the flops' arrivals spread over more than 80 ps (the skew
+   target less 20 ps for the extraction), the leaves are balanced twice more
+   on it. Each round's new buffers are routed incrementally before the next
+   is judged, and the same session repairs timing and writes the guides of
+   the detailed route, so the clock nets keep the routes that the balance
+   saw. On R12's tree the first route read 59.3 ps, and two such rounds
+   gained nothing.
 
 The leaf nets are routed on M2 and M3 by the global router, which keeps the
 clock layers for the nets between buffers. The leaf wires add 2 ps at the

@@ -55,16 +55,20 @@ report_failing_endpoints 5_grt_first
 # ===========================================================================
 # The clock nets into the bank channels come out of the global route up to twice as long as the tree
 # stage estimated, and their leaves up to 130 ps later than it (R10), while the rest of the tree moved
-# by about 11 ps. The leaves are balanced again on the routed estimate, in clock_balance_rounds rounds;
-# the new delay buffers and the nets they split are routed incrementally before each round is judged.
-# On R10's tree one round took the spread from 138 to 114 ps: a leaf's new chain loads the branch
-# above it, and the round does not see that until it is routed.
-for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
+# by about 11 ps. Where the routed spread exceeds clock_route_balance_spread, the leaves are balanced
+# again on the routed estimate, in clock_balance_rounds rounds; the new delay buffers and the nets they
+# split are routed incrementally before each round is judged. On a tree that the first route leaves
+# within that spread, the balance gains nothing: R12's tree came out of its first route at 59.3 ps, and
+# two rounds (1,671 buffers) left it at 59.3 ps with 30 ps more insertion delay.
+set spread [register_spread]
+puts [format "routed register spread %.1f ps, balanced above %.1f ps" $spread $clock_route_balance_spread]
+for {set round 1} {$round <= $clock_balance_rounds && $spread > $clock_route_balance_spread} {incr round} {
     global_route -start_incremental
     balance_leaves 1 0 clkroute
     global_route -end_incremental -congestion_report_file $build_dir/5_grt_balance_congestion.rpt
     routed_parasitics
     report_clock_arrivals
+    set spread [register_spread]
 }
 elapsed "clock balance"
 

@@ -110,6 +110,10 @@ set clock_delay_buffer     BUFx2_ASAP7_75t_R
 set clock_delay_step       20
 set clock_balance_quantile 0.98
 set clock_balance_rounds   2
+# The leaves are balanced again on the global route only where its register spread exceeds this (ps):
+# the skew target of 100 ps, less 20 ps for the difference between the routed estimate and the
+# extracted wires (11 ps in R10).
+set clock_route_balance_spread 80
 set sram_clock_buffer      BUFx12f_ASAP7_75t_L
 set sram_clock_advance     60
 set sram_buffer_delay      100

@@ -204,6 +204,22 @@ proc report_clock_arrivals {} {
     }
 }
 
+# Spread of the latest rising arrivals at the register clock pins of clk, in ps.
+proc register_spread {} {
+    set arrivals {}
+    foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "direction == input"] {
+        if {![get_property $pin is_clock]} continue
+        if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string match -nocase *inf* $arrival]} { lappend arrivals $arrival }
+    }
+    if {![llength $arrivals]} {
+        puts "FAIL: no register clock pin of clk has an arrival"
+        exit 1
+    }
+    expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}
+}
+
 # Setup and hold of the current constraints at both corners, with the worst paths in a report file.
 proc report_stage_timing {stage} {
     global build_dir
