@@ -77,24 +77,48 @@ elapsed "clock balance"
 # ===========================================================================
 # The repair keeps a margin on the slew and load limits, and on setup and hold, for the difference
 # between the routed estimate and the extracted wires; all three corners that sign-off times are loaded.
-set placed [placement_snapshot]
-repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
-elapsed "repair_design"
-legalize_and_route $placed 5_grt_design
+# Slew, load and setup are repaired on the routed estimate, each change routed incrementally by the
+# resizer (R12: 319 slew violations and 45 setup endpoints, in 12 and 2 minutes).
+#
+# Hold is not. On the routed estimate every buffer that the hold repair inserts runs the incremental
+# router again on one thread, and R12's repair of 10,194 endpoints had not printed its first hundred
+# buffers after ten minutes. The routed estimate of every net is written to SPEF and read back as fixed
+# parasitics, the nets that the hold repair creates get placement estimates, and the router's
+# incremental mode stays open over the repair, so that the new buffers and the nets they split are
+# routed in one pass at its end.
+proc repair_electrical_and_setup {stage} {
+    global grt_slew_margin grt_cap_margin grt_setup_margin max_buffer_percent max_utilization
+    set placed [placement_snapshot]
+    repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
+    elapsed "$stage repair_design"
+    repair_timing -setup -setup_margin $grt_setup_margin \
+        -max_buffer_percent $max_buffer_percent -max_utilization $max_utilization
+    elapsed "$stage repair_timing -setup"
+    legalize_and_route $placed ${stage}_setup
+}
 
-set placed [placement_snapshot]
-repair_timing -setup -hold -setup_margin $grt_setup_margin -hold_margin $grt_hold_margin \
-    -max_buffer_percent $max_buffer_percent -max_utilization $max_utilization
-elapsed "repair_timing"
-legalize_and_route $placed 5_grt_timing
+proc repair_hold {stage} {
+    global build_dir grt_setup_margin grt_hold_margin max_buffer_percent max_utilization
+    estimate_parasitics -global_routing -spef_file $build_dir/${stage}.spef
+    estimate_parasitics -placement
+    foreach corner {slow typ fast} { read_spef -corner $corner $build_dir/${stage}_$corner.spef }
+    set placed [placement_snapshot]
+    global_route -start_incremental
+    repair_timing -hold -setup_margin $grt_setup_margin -hold_margin $grt_hold_margin \
+        -max_buffer_percent $max_buffer_percent -max_utilization $max_utilization
+    elapsed "$stage repair_timing -hold"
+    legalize_changed $placed
+    global_route -end_incremental -congestion_report_file $build_dir/${stage}_hold_congestion.rpt
+    routed_parasitics
+    foreach corner {slow typ fast} { file delete $build_dir/${stage}_$corner.spef }
+}
 
+repair_electrical_and_setup 5_grt_repair
+repair_hold 5_grt_repair
+report_stage_timing 5_grt_repair
 # Legalizing moves cells, and the hold buffers lengthen nets: what either broke is repaired once more.
-set placed [placement_snapshot]
-repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
-repair_timing -setup -hold -setup_margin $grt_setup_margin -hold_margin $grt_hold_margin \
-    -max_buffer_percent $max_buffer_percent -max_utilization $max_utilization
-elapsed "second repair"
-legalize_and_route $placed 5_grt_final
+repair_electrical_and_setup 5_grt_second
+repair_hold 5_grt_second
 check_placement -verbose
 global_connect
 report_cell_share
