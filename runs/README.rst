@@ -128,3 +128,15 @@ compared with it.
      - 0
      - not routed
      - 5,956 placement buffers against R10's 6,925
+   * - R12
+     - b7357f4 to the tree (847a2a0); global route of 7d3c611, detailed
+       route and final views of 7d3c611
+     - detailed route with no violation, final views, GDS, project checks;
+       whole sign-off run started on those views
+     - +22.3 placed; +3.9 after the tree; +14.3 global route; -27.3
+       extracted
+     - 0.00 placed; 0.00 global route; -0.24 extracted
+     - +19.8 global route; +1.3 extracted (flow, FF)
+     - 0
+     - 0 router violations
+     - 132,567 cells placed, 154,411 final; 22,723 um2 of logic cells

@@ -8,14 +8,28 @@ clock of 900 MHz at the SS corner (0.63 V, 100 C).
 
 ![routed layout](doc/images/routed.png)
 
-The routed design of run R10 (flow of commit 9e82ef9 through the detailed
+The routed design of run R12 (flow of commit 7d3c611 through the detailed
 route): the two bank clusters of four SRAMs at the north-west and
-north-east, the delay-line pair between them at the north edge, the logic
-below. Wires are coloured by layer; supply nets are hidden.
+north-east, their inner columns facing the die centre, the delay-line pair
+between them at the north edge, the logic below. Wires are coloured by
+layer; supply nets are hidden.
 
 ## Status
 
-The design is **not signed off**. Figures come from run R10 (record
+The design is **not signed off**. Run R12 (record
+`runs/R12-routed-repair.rst`) took the flow again from synthesis with the
+fixes of commits b7357f4 (register names kept through synthesis), 847a2a0
+(leaf buffers moved to their flops) and fc95872 to 7d3c611 (global route,
+balance and repair in one session, every edit routed incrementally), on the
+floorplan whose inner bank columns face the die centre. It routes with no
+violation, and on the flow's own extraction its `clk` skew is 75.5 ps at SS
+(target 100 ps), hold is met (+1.3 ps at FF), 8 pins exceed the slew limit
+(worst 0.348 ns), every SRAM sits inside its clock window, and setup misses
+by 27.3 ps (TNS 0.24 ns) on solver paths from the free-running tree into
+the ring-clock subtree. Its whole `signoff` run is not part of this commit;
+the rows of Table 1 marked R10 still give the last whole sign-off run.
+
+The paragraphs below give that R10 state. Figures come from run R10 (record
 `runs/R10-clock-balance.rst`): the flow of commit 30aa9ac to placement, the
 tree of commit c811b5d, the global and detailed route of commit 9e82ef9,
 and the final views, reports, project checks and sign-off of commit 573dfb7
@@ -48,24 +62,25 @@ Table 1. Targets against measured results.
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Sustained block period, three iterations | at most 5,440 cycles | 5,169 cycles (C = 192) | bench `test=workload`, R10 sign-off |
-| Cell count against the estimate | twice the corrected estimate of 124,000 at most | 125,791 synthesized; 133,781 placed, 141,732 after the tree, 160,419 final | R10 |
+| Cell count against the estimate | twice the corrected estimate of 124,000 at most | 125,717 synthesized; 132,567 placed, 142,587 after the tree, 154,411 final | R12 |
 | Die area (goal at RTL freeze) | 91,300 to 93,900 um2 | 92,566 um2 (345.60 x 267.84 um) | R10 |
 | Starting utilization | 48% | 47.9% (core 341.3 x 263.5 um, aspect 1.30) | R10 |
-| Final utilization | reported | 53.8% (logic cells 23,234 um2 and macros 25,153 um2 over a 89,934 um2 core) | R10 |
-| Clock `clk`, func, placed | WNS no worse than -55 ps at placement | WNS -22.7 ps, TNS -33.5 ps (met) | R10 |
-| Clock `clk`, func, after the tree | 1.111 ns at SS | setup WNS +1.9 ps, hold +9.5 ps after 2,495 hold buffers (placement estimate) | R10 |
-| Clock `clk`, func, routed and extracted (flow) | no violation at SS and FF | setup WNS -89.3 ps, TNS -2.22 ns; hold WNS -32.7 ps, TNS -0.60 ns (not met) | R10 |
+| Final utilization | reported | 53.2% (logic cells 22,723 um2 and macros 25,153 um2 over a 89,934 um2 core) | R12 |
+| Clock `clk`, func, placed | WNS no worse than -55 ps at placement | WNS +22.3 ps (met) | R12 |
+| Clock `clk`, func, after the tree | 1.111 ns at SS | setup WNS +3.9 ps, hold +9.0 ps after 4,051 hold buffers (placement estimate) | R12 |
+| Clock `clk`, global route | no violation at SS, TT and FF | setup +14.3 ps, hold +19.8 ps, no failing endpoint, after 11,288 hold buffers (routed estimate) | R12 |
+| Clock `clk`, func, routed and extracted (flow) | no violation at SS and FF | setup WNS -27.3 ps, TNS -0.24 ns (not met); hold WNS +1.3 ps (met) | R12 |
 | Clock `clk`, shift; `reg_clk` | 10 ns | shift setup WNS +4,468 ps with `scan_enable` timed; hold as func | R10 |
 | Setup / hold uncertainty | 33 ps / 8 ps | in the SDC | `flow/constraints` |
 | Port budgets | 445 ps in, 500 ps out, 4.5 ns register port | in the SDC through `at_mean_arrival`; `signoff --early` passes sdc, constrained and exceptions | CI |
-| SLVT share of cells | at most 32% | 6.0% of 160,419 cells | R10 |
+| SLVT share of cells | at most 32% | 7.0% of 154,411 cells | R12 |
 | M6 grid track share | at most 20% | 15.8% (650 of 4,118 tracks) | R10 |
 | M7 grid track share | at most 30% | 3.5% (187 of 5,333 tracks) | R10 |
-| Clock skew at the registers | at most 100 ps at SS, extracted (aim 60) | `clk` 105.3 ps (flow extraction, slow, late); 94.5 ps on the global route; `reg_clk` 12.2 ps | R10 |
-| SRAM clock pins inside their window | -170 to -20 ps against their own registers | all ten inside: -51.8 to -131.7 ps against their read-data registers, -82.3 to -144.3 ps against their launch registers (slow, extracted, `make clock-report`) | R10 |
-| Global route overflow | none | none (23.2% of the capacity used) | R10 |
-| Detailed route | no violation | 0 violations after 8 iterations; 0 antenna faults | R10 |
-| No shapes on M8, M9, V7, V8 | none | none (`make check-gds`) | R10 |
+| Clock skew at the registers | at most 100 ps at SS, extracted (aim 60) | `clk` 75.5 ps (flow extraction, slow, late; 59.2 ps at FF); 59.3 ps on the global route; `reg_clk` 12.6 ps | R12 |
+| SRAM clock pins inside their window | -170 to -20 ps against their own registers | all ten inside: -61.1 to -101.7 ps against their read-data registers, -57.7 to -88.2 ps against their launch registers (slow, extracted, `make clock-report`) | R12 |
+| Global route overflow | none | none (21.1% of the capacity used on the first route) | R12 |
+| Detailed route | no violation | 0 violations after 8 iterations; 0 antenna faults | R12 |
+| No shapes on M8, M9, V7, V8 | none | none (`make check-gds`) | R12 |
 | Scan chains | 16, shift through every chain | 16 chains, 25,977 flops, 3,518 shift cycles on the final netlist (`make scan-shift`) | R10 |
 | Setup and hold at SS, TT and FF, both modes, extracted (`signoff` slack) | no violation | setup -89.3 ps at func SS (107 endpoints); hold -19.8 ps at SS, -28.5 ps at TT, -32.7 ps at FF (not met) | R10 |
 | Slew, load and port buffers (`signoff` electrical) | within limits | 522 pins over the 0.32 ns slew limit at SS (worst 0.64 ns), none over the load limit; every port buffered (not met) | R10 |
@@ -227,10 +242,12 @@ about 35 minutes (28.8 min through placement at 10 threads and about 7 min
 for the placed checks), against 46 minutes for the former serial run.
 
 The stages after placement are `make cts` (tree, long branches split,
-leaves balanced, SRAM clock pins, repair on the estimate), `grt` (a first
-global route whose parasitics the stage reads back, a second leaf balance,
-setup, hold and electrical repair at SS, TT and FF, and the global route
-that the detailed router follows), `route` (detailed route), `final`,
+leaves balanced, SRAM clock pins, repair on the estimate), `grt` (one
+session: the global route, a second leaf balance where the routed spread
+exceeds 80 ps, slew, load and setup repair on the routed estimate and hold
+repair on that estimate frozen in SPEF, at SS, TT and FF, every edit routed
+incrementally, and the guides that the detailed router follows), `route`
+(detailed route), `final`,
 `gds`, `report` and `views` (abstract LEF, a timing model and a SPEF for
 each corner, an SDC for each mode, the netlist with and without supply
 pins). `make eco` repairs the routed database from its extracted wires and
