@@ -245,3 +245,105 @@ through the other root buffer, so the 5% derate acts on the whole of both
 insertion delays (about 50 ps here). Next: repair these drivers on the
 extracted wires (``make eco``), or bring the gated branches' split point
 down the tree so that the derate's common part grows.
+
+Sign-off
+========
+
+``signoff run signoff/willet_fec.toml --record -j 12`` on the final views of
+commit 7d3c611, with the project checks beside it at three threads::
+
+   PASS  equiv        6 of 6 items passed, 436 s
+   PASS  gatesim      24 of 24 items passed, 1185 s
+   OPEN  electrical   11 of 13 items passed, 1865 s
+           fail slew/func/SS: 8 pins over; worst _139037_/A2 0.348 ns (at most 0.32)
+   PASS  lvs          7 of 7 items passed, 1867 s
+   FAIL  slack        35 of 37 items passed, 1876 s
+           fail pending/hold/*: nothing fails under the pending row willet_fec:slack:hold/*: remove the row
+           fail setup/func/SS: -0.027298 ns (at least 0), u_key_equation_solver.scalar_b[0][2]$_SDFFCE_PN0P_/QN
+                to u_key_equation_solver.theta[10][1]$_DFF_P_/D; 18 of 54359 endpoints miss, by 0.237 ns in all
+   PASS  drc          3 of 3 items passed, 2680 s
+   FAIL  clocks       16 of 18 items passed, 2833 s
+           fail pending/slew/func/TT: nothing fails under the pending row willet_fec:clocks:slew/func/TT: remove the row
+   FAIL  rtl          7 of 8 items passed, 3205 s
+           fail pending/registers: nothing fails under the pending row willet_fec:rtl:registers: remove the row
+           note: not a full proof: 195 of 80687 compare points rest on 20000 random cycles
+   PASS  ir           2 of 2 items passed, 3591 s    (VDD 2.26%, VSS 2.58%)
+
+   SCAN SHIFT PASS: 16 chains, 3516 cycles
+   GDS LAYERS PASS: no shapes on M8, M9, V7, V8
+   CHECK VIEWS PASS: pins, slow and fast models
+   FOUR-STATE PASS tests/cases/clean
+   check_floorplan: PASS
+
+Hold, clock slew and ``rtl`` now pass at every corner and mode; their
+``clocks`` and ``rtl`` failures and the hold failure under ``slack`` are
+only pending rows that are no longer needed, and those rows leave the list.
+What still fails is setup at func SS (-27.3 ps, 18 endpoints, the path of
+the flow's extraction above) and slew at SS (8 pins, worst 0.348 ns), both
+in ``signoff/pending`` with their figures and causes. The run ends::
+
+   SIGNOFF FAIL willet_fec (not signed off): 24 passed; failed: rtl, slack, clocks; open: electrical
+   figures: ... power_mw=119.47 period_ns=1.111 setup_slack_ns=-0.027298 hold_slack_ns=0.001535
+
+The whole run took about 82 minutes at twelve jobs. ``runs/signoff.csv`` is written by it.
+
+Before and after
+================
+
+.. list-table:: Table 1. R10 against R12 (whole sign-off runs)
+   :header-rows: 1
+
+   * - Class
+     - R10
+     - R12
+   * - Setup, func SS
+     - -89.3 ps, 107 endpoints
+     - -27.3 ps, 18 endpoints
+   * - Hold, SS / TT / FF
+     - -19.8 / -28.5 / -32.7 ps
+     - met at all three (worst +1.5 ps)
+   * - Slew over 0.32 ns at SS
+     - 522 pins, worst 0.64 ns
+     - 8 pins, worst 0.348 ns
+   * - Capacitance
+     - within limits
+     - within limits
+   * - Clock slew over 60 ps at TT
+     - 16 pins, worst 144.4 ps
+     - none
+   * - ``clk`` skew, SS, extracted (flow)
+     - 105.3 ps
+     - 75.5 ps
+   * - SRAMs inside their clock window
+     - all ten
+     - all ten (-57.7 to -101.7 ps)
+   * - ``rtl`` registers not shown equal
+     - 41 of 26,072
+     - none
+   * - DRC / LVS
+     - pass / pass
+     - pass / pass
+   * - IR drop
+     - 2.44%
+     - VDD 2.26%, VSS 2.58%
+   * - Power at TT
+     - 123.2 mW
+     - 119.5 mW
+   * - Cells (final)
+     - 160,419
+     - 154,411
+   * - Hold buffers (tree and global route)
+     - 16,388
+     - 15,339
+
+Not checked
+===========
+
+The repair stage on the routed database (``make eco``) was not run on R12,
+so its setup and slew misses stay. The 8 slew pins and the setup paths were
+read from the reports but not traced against their routes. The tree's
+estimate (51.6 ps) and the extraction (75.5 ps) differ by 24 ps, just
+inside the issue's 25 ps; the cause of that difference was not traced. The
+integration notes still carry R09's figures. R12 was built stage by stage
+from the commits named above, not by one ``make signoff`` from a clean
+checkout.

@@ -7,7 +7,7 @@ the flow's own timing report at the stage reached (SS corner, 5% derates,
 33 ps setup uncertainty), not from ``signoff``. A record of each run that
 decided something stands beside this table. ``signoff.csv`` holds the
 main figures of the last whole sign-off run; it is written by ``signoff run
-signoff/willet_fec.toml --record`` (run R10), and later whole runs are
+signoff/willet_fec.toml --record`` (run R12), and later whole runs are
 compared with it.
 
 .. list-table:: Table 1. Runs
@@ -131,12 +131,13 @@ compared with it.
    * - R12
      - b7357f4 to the tree (847a2a0); global route of 7d3c611, detailed
        route and final views of 7d3c611
-     - detailed route with no violation, final views, GDS, project checks;
-       whole sign-off run started on those views
+     - detailed route with no violation, final views, GDS, project checks,
+       whole sign-off run (FAIL: slack; open: electrical; rtl and clocks
+       fail only on pending rows of R10 no longer needed)
      - +22.3 placed; +3.9 after the tree; +14.3 global route; -27.3
        extracted
      - 0.00 placed; 0.00 global route; -0.24 extracted
-     - +19.8 global route; +1.3 extracted (flow, FF)
+     - +19.8 global route; +1.3 extracted (flow, FF); +1.5 sign-off
      - 0
      - 0 router violations
      - 132,567 cells placed, 154,411 final; 22,723 um2 of logic cells

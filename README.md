@@ -16,41 +16,26 @@ layer; supply nets are hidden.
 
 ## Status
 
-The design is **not signed off**. Run R12 (record
-`runs/R12-routed-repair.rst`) took the flow again from synthesis with the
-fixes of commits b7357f4 (register names kept through synthesis), 847a2a0
-(leaf buffers moved to their flops) and fc95872 to 7d3c611 (global route,
-balance and repair in one session, every edit routed incrementally), on the
-floorplan whose inner bank columns face the die centre. It routes with no
-violation, and on the flow's own extraction its `clk` skew is 75.5 ps at SS
-(target 100 ps), hold is met (+1.3 ps at FF), 8 pins exceed the slew limit
-(worst 0.348 ns), every SRAM sits inside its clock window, and setup misses
-by 27.3 ps (TNS 0.24 ns) on solver paths from the free-running tree into
-the ring-clock subtree. Its whole `signoff` run is not part of this commit;
-the rows of Table 1 marked R10 still give the last whole sign-off run.
+The design is **not signed off**. Figures come from run R12 (record
+`runs/R12-routed-repair.rst`): the flow of commit b7357f4 to placement, the
+tree of commit 847a2a0, and the global route, detailed route, final views,
+project checks and whole `signoff` run of commit 7d3c611. Its `signoff` run
+ends `SIGNOFF FAIL`: every check passes except `slack` and `electrical`,
+whose misses stand in `signoff/pending` (setup -27.3 ps on 18 endpoints at
+func SS; 8 pins over the slew limit at SS, worst 0.348 ns), and `clocks`
+and `rtl`, which fail only on pending rows of R10 that are no longer needed
+(removed since).
 
-The paragraphs below give that R10 state. Figures come from run R10 (record
-`runs/R10-clock-balance.rst`): the flow of commit 30aa9ac to placement, the
-tree of commit c811b5d, the global and detailed route of commit 9e82ef9,
-and the final views, reports, project checks and sign-off of commit 573dfb7
-(the clock report of commit d8257ce). Its whole `signoff` run ends `SIGNOFF
-FAIL`: 24 checks pass, `rtl` and `electrical` fail, and `slack` and
-`clocks` fail on items listed in `signoff/pending`. Every miss stands in
-`signoff/pending` with its figure and cause.
-
-R10 took the flow again from synthesis with a fix for each cause found in
-run R09: flops named after the RTL's array elements, the engine's write
-request registered once for each bank, every port buffered, `scan_enable`
-timed in shift, a clock tree with its long branches split and its leaves
-balanced on the estimate and on the first global route, each SRAM clock pin
-on a buffer of its own, and the timing repair moved to the global route.
-Against R09 the extracted `clk` skew fell from 226.6 to 105.3 ps, every
-SRAM now sits inside its clock window, hold misses by 32.7 ps instead of
-56.2 ps, the slew misses fell from 1,695 to 522 pins, every port is
-buffered, and the `rtl` check pairs all but 22 registers (7,328 RTL
-registers had no partner). Setup got worse (-89.3 ps against -10.4 ps), on
-paths between the free-running tree and a gated subtree at the two ends of
-the skew.
+R12 took the flow again from synthesis with a fix for each cause found in
+run R10: register names kept through synthesis (`-nordff -nofsm`), leaf
+buffers moved beside their flops, and the global route, a conditional leaf
+balance and the whole repair in one session with every edit routed
+incrementally, on the floorplan whose inner bank columns face the die
+centre. Against R10 the extracted `clk` skew fell from 105.3 to 75.5 ps,
+hold is met at SS, TT and FF (R10 -32.7 ps), setup misses by 27.3 ps
+instead of 89.3 ps, the slew misses fell from 522 to 8 pins, no clock pin
+exceeds the clock slew limit (R10 16), and the `rtl` check shows every
+register equal to the RTL (R10 41 not shown).
 
 **RTL freeze: commit 78c4f00**, changed once since, by commit bd5da4e
 (finding DR-12 of the design review, from R09's routed timing). An RTL
@@ -61,46 +46,46 @@ Table 1. Targets against measured results.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Sustained block period, three iterations | at most 5,440 cycles | 5,169 cycles (C = 192) | bench `test=workload`, R10 sign-off |
+| Sustained block period, three iterations | at most 5,440 cycles | 5,169 cycles (C = 192) | bench `test=workload`, R12 sign-off |
 | Cell count against the estimate | twice the corrected estimate of 124,000 at most | 125,717 synthesized; 132,567 placed, 142,587 after the tree, 154,411 final | R12 |
-| Die area (goal at RTL freeze) | 91,300 to 93,900 um2 | 92,566 um2 (345.60 x 267.84 um) | R10 |
-| Starting utilization | 48% | 47.9% (core 341.3 x 263.5 um, aspect 1.30) | R10 |
+| Die area (goal at RTL freeze) | 91,300 to 93,900 um2 | 92,566 um2 (345.60 x 267.84 um; `signoff` goals pass) | R12 |
+| Starting utilization | 48% | 47.9% (core 341.3 x 263.5 um, aspect 1.30) | R12 |
 | Final utilization | reported | 53.2% (logic cells 22,723 um2 and macros 25,153 um2 over a 89,934 um2 core) | R12 |
 | Clock `clk`, func, placed | WNS no worse than -55 ps at placement | WNS +22.3 ps (met) | R12 |
 | Clock `clk`, func, after the tree | 1.111 ns at SS | setup WNS +3.9 ps, hold +9.0 ps after 4,051 hold buffers (placement estimate) | R12 |
 | Clock `clk`, global route | no violation at SS, TT and FF | setup +14.3 ps, hold +19.8 ps, no failing endpoint, after 11,288 hold buffers (routed estimate) | R12 |
 | Clock `clk`, func, routed and extracted (flow) | no violation at SS and FF | setup WNS -27.3 ps, TNS -0.24 ns (not met); hold WNS +1.3 ps (met) | R12 |
-| Clock `clk`, shift; `reg_clk` | 10 ns | shift setup WNS +4,468 ps with `scan_enable` timed; hold as func | R10 |
+| Clock `clk`, shift; `reg_clk` | 10 ns | shift setup WNS +4,590.6 ps with `scan_enable` timed; hold as func | R12 |
 | Setup / hold uncertainty | 33 ps / 8 ps | in the SDC | `flow/constraints` |
 | Port budgets | 445 ps in, 500 ps out, 4.5 ns register port | in the SDC through `at_mean_arrival`; `signoff --early` passes sdc, constrained and exceptions | CI |
 | SLVT share of cells | at most 32% | 7.0% of 154,411 cells | R12 |
-| M6 grid track share | at most 20% | 15.8% (650 of 4,118 tracks) | R10 |
-| M7 grid track share | at most 30% | 3.5% (187 of 5,333 tracks) | R10 |
+| M6 grid track share | at most 20% | 15.8% (650 of 4,118 tracks) | R12 |
+| M7 grid track share | at most 30% | 3.5% (187 of 5,333 tracks) | R12 |
 | Clock skew at the registers | at most 100 ps at SS, extracted (aim 60) | `clk` 75.5 ps (flow extraction, slow, late; 59.2 ps at FF); 59.3 ps on the global route; `reg_clk` 12.6 ps | R12 |
 | SRAM clock pins inside their window | -170 to -20 ps against their own registers | all ten inside: -61.1 to -101.7 ps against their read-data registers, -57.7 to -88.2 ps against their launch registers (slow, extracted, `make clock-report`) | R12 |
 | Global route overflow | none | none (21.1% of the capacity used on the first route) | R12 |
 | Detailed route | no violation | 0 violations after 8 iterations; 0 antenna faults | R12 |
 | No shapes on M8, M9, V7, V8 | none | none (`make check-gds`) | R12 |
-| Scan chains | 16, shift through every chain | 16 chains, 25,977 flops, 3,518 shift cycles on the final netlist (`make scan-shift`) | R10 |
-| Setup and hold at SS, TT and FF, both modes, extracted (`signoff` slack) | no violation | setup -89.3 ps at func SS (107 endpoints); hold -19.8 ps at SS, -28.5 ps at TT, -32.7 ps at FF (not met) | R10 |
-| Slew, load and port buffers (`signoff` electrical) | within limits | 522 pins over the 0.32 ns slew limit at SS (worst 0.64 ns), none over the load limit; every port buffered (not met) | R10 |
-| Clock slew and skew at the registers (`signoff` clocks) | within limits | 14 of 16 items pass; 16 clock pins up to 144.4 ps at TT against 60 ps (not met) | R10 |
-| Static IR drop per rail | at most 3% | 2.44% (`signoff` ir, both rails pass) | R10 |
-| DRC and LVS | clean | DRC passes (no marker outside the rules that stock blocks break too); LVS passes against the LEF views | R10 |
-| Netlist against the RTL (`signoff` rtl, equiv, gatesim) | equal | equiv passes and gatesim passes the bench on both netlists; rtl: SRAM inputs pass, 41 of 26,072 registers not shown equal, all through 19 recoded netlist registers (not met) | R10 |
-| Power | reported | 123.2 mW at TT on the workload run (macros 71.9 mW, clock 12.5 mW) | R10 |
-| Line and branch coverage | 90% | 99.85% lines, 99.10% branches | R10 |
-| Mutants | 85% of 30 and 70% of 20 | 86.7% and 85%; seven survivors argued equivalent below | R10 |
+| Scan chains | 16, shift through every chain | 16 chains, 3,516 shift cycles on the final netlist (`make scan-shift`) | R12 |
+| Setup and hold at SS, TT and FF, both modes, extracted (`signoff` slack) | no violation | setup -27.3 ps at func SS (18 of 54,359 endpoints, 0.237 ns in all); hold met at SS, TT and FF in both modes (setup not met) | R12 |
+| Slew, load and port buffers (`signoff` electrical) | within limits | 8 pins over the 0.32 ns slew limit at SS in both modes (worst 0.348 ns), none at TT or FF, none over the load limit; every port buffered (not met) | R12 |
+| Clock slew and skew at the registers (`signoff` clocks) | within limits | every clock item passes (no clock pin over 60 ps at TT) | R12 |
+| Static IR drop per rail | at most 3% | VDD 2.26%, VSS 2.58% (`signoff` ir, both rails pass) | R12 |
+| DRC and LVS | clean | DRC passes (no marker outside the rules that stock blocks break too); LVS passes against the LEF views | R12 |
+| Netlist against the RTL (`signoff` rtl, equiv, gatesim) | equal | equiv passes, gatesim passes the bench on both netlists, and rtl shows every register equal (195 of 80,687 compare points rest on 20,000 random cycles, as the check allows) | R12 |
+| Power | reported | 119.5 mW at TT on the workload run (macros 72.0 mW, clock 10.5 mW) | R12 |
+| Line and branch coverage | 90% | 99.85% lines, 99.10% branches | R12 sign-off |
+| Mutants | 85% of 30 and 70% of 20 | 86.7% and 85%; seven survivors argued equivalent below | R12 sign-off |
 
 The requirement's estimate of about 50,000 cells was low by a factor of
 2.5; the locked cell ceiling is now twice the corrected estimate of 124,000
-synthesized cells, and R10's synthesis (125,791 cells) and final layout
-(160,419 cells) are inside it. The specification accounts for the excess
+synthesized cells, and R12's synthesis (125,717 cells) and final layout
+(154,411 cells) are inside it. The specification accounts for the excess
 unit by unit (Table 8 there). `COLUMN_ACCUMULATORS` is 192, the value
 nearest the estimate that holds the block period (271 cycles to spare). Of
-the 34,628 cells added after synthesis, 6,925 are placement buffers, 243
-port buffers, 8,342 clock delay buffers and 16,388 hold buffers
-of the tree and global-route stages.
+the 28,694 cells added after synthesis in R12, 5,862 are placement
+buffers, 243 port buffers, 4,160 clock delay buffers of the tree stage,
+and 15,339 hold buffers of the tree and global-route stages.
 
 The level is flat, so flat timing across a hierarchy of hardened blocks
 does not apply to it.
@@ -114,42 +99,31 @@ scan-shift-cut`; the floorplan and scan target check; the clock report
 the abstract's pins with the layout and each corner's timing model with the
 routed block, seen to fail on planted faults in `make checks-selftest` and
 `make check-views-planted`; and the utilization, SLVT and grid track figures
-that the flow stages print. All passed on the final views of R10; the clock
-report ran from commit d8257ce after its SRAM table stopped on a command
-this OpenSTA lacks.
+that the flow stages print. All passed on the final views of R12.
 
 ## Open items
 
-- Clock skew: 105.3 ps at SS on extracted wires against at most 100 ps. The
-  tree stage's estimate read 43 ps; the first global route clocked the bank
-  channels' read-data registers up to 134 ps later than estimated, and the
-  balance from that route came within 11 ps of the extraction (94.5 ps).
-  The routes of the second global route differ from the first's, so the
-  skew between the free-running tree and the gated subtrees is not held.
-  Next: route the clock nets ahead of the signals and keep their routes, so
-  that the balance and the sign-off see the same wires.
-- `signoff` slack: setup -89.3 ps (107 endpoints at func SS), at the two ends
-  of that skew; hold -19.8 ps at SS, -28.5 ps at TT, -32.7 ps at FF. The
-  hold repair of the global-route stage (13,893 buffers) worked from
-  parasitics that did not know the new clock buffers' pins. The repair stage
-  on the routed database (`make eco`, touched nets only) has not finished
-  on this design: on R09's route it touched 8,139 nets and its detailed
-  route had not ended after 70 minutes at 31 GB.
-- `signoff` electrical: 522 pins over the 0.32 ns slew limit at SS, not yet
-  traced net by net. No repair has seen the extracted wires.
-- `signoff` clocks: 16 clock pins exceed the 60 ps clock slew at TT.
-- `signoff` rtl: 41 registers are not shown equal, all through 19 netlist
-  registers without a partner and three RTL registers without one
-  (`u_output_stage.intake_codeword[1..3]`), which synthesis recoded.
-- Floorplan: the inner bank columns now face the die centre (trial R11 on
-  R10's netlist: 8.5% less wire and no SRAM hold miss at the first global
-  route). R10 still used the former plan; the next full run takes the new
-  one.
-- CI took 29.9 minutes on a clean clone at its default threads (commit
-  d8257ce), against an aim of 20 to 25 minutes; the flow lane through
-  placement (23.5 minutes) sets it. See Table 2.
+- `signoff` slack: setup -27.3 ps at func SS on 18 endpoints, all solver
+  paths from the free-running tree into the ring-clock subtree. The two
+  branches share only the clock port, so the 5% derate acts on both whole
+  insertion delays (about 50 ps), and the launching SDFHx1 and the INVx1
+  behind it drive five and six loads at 273 and 196 ps of slew; the global
+  route read the path with 14 ps to spare. Next: repair those drivers on
+  the extracted wires (`make eco`), or split the gated branches lower in
+  the tree so that the derate's common part grows.
+- `signoff` electrical: 8 pins over the 0.32 ns slew limit at SS (worst
+  0.348 ns), which the repair at global route left inside its 20% margin on
+  the routed estimate. Not traced net by net.
+- The repair stage on the routed database (`make eco`, touched nets only)
+  has not been carried through on this design: on R09's route it touched
+  8,139 nets and its detailed route had not ended after 70 minutes at 31 GB.
+  R12's misses would touch far fewer nets; it has not been run on R12.
+- CI took 31.2 minutes on a clean clone of commit 7d3c611 at its default
+  threads while a global route ran beside it (29.9 minutes for commit
+  d8257ce alone), against an aim of 20 to 25 minutes; the flow lane through
+  placement (25.3 minutes) sets it. See Table 2.
 - `make signoff` has not yet been run once as a single command from a clean
-  checkout: R10 was built stage by stage as its scripts were fixed, with the
+  checkout: R12 was built stage by stage as its scripts were fixed, with the
   commits named above.
 - Mutant survivors, each argued equivalent (no port or register value can
   differ): the iteration engine's group select inverted while idle
