@@ -184,7 +184,7 @@ The product allows a static drop of 3% on each rail, block and chip
 together, because the drops of the two levels add. Table 5 gives the
 block's share, with ideal supplies at the feed points of Table 4.
 
-.. list-table:: Table 5. Static IR drop (R09, sign-off ``ir``, TT, macros at 5 and 3 mW)
+.. list-table:: Table 5. Static IR drop (R12, sign-off ``ir``, TT, macros at 5 and 3 mW)
    :header-rows: 1
    :widths: 16 24 30 30
 
@@ -193,16 +193,16 @@ block's share, with ideal supplies at the feed points of Table 4.
      - Left for the chip grid
      - Worst point
    * - VDD
-     - 2.46% (17.2 mV)
-     - 0.54%
-     - ``clkbuf_5_15__f_clk_regs`` at (141.0, 188.7) um
+     - 2.26% (15.8 mV)
+     - 0.74%
+     - ``delaybuf_8_clk`` at (141.0, 185.5) um
    * - VSS
-     - 2.48% (17.4 mV)
-     - 0.52%
-     - ``clkbuf_5_29__f_clk_regs`` at (249.2, 172.3) um
+     - 2.58% (18.0 mV)
+     - 0.42%
+     - ``clkbuf_2_0_1_clk_regs`` at (96.3, 129.6) um
 
-About 3.6 mV is left on VSS for everything between the bumps and the feed
-points. That is too small to be usable. The chip's own grid also ends at
+About 2.9 mV is left on VSS for everything between the bumps and the feed
+points (R12). That is too small to be usable. The chip's own grid also ends at
 M7, and the Willet-FEC Specification (section 10, Metal stack and power
 grid) estimates 3.2 mV for a single 40 um segment of M7 strap fed at both
 ends, for straps 2.0 um wide against the 0.544 um built. The remainder can only hold if every feed point has its own
@@ -220,7 +220,7 @@ checker flops to the block's registers, that is, clock them the insertion
 delay of Table 6 after the block's ``clk`` pin. Sign-off assumes a
 ``BUFx2_ASAP7_75t_R`` driving each clock pin.
 
-.. list-table:: Table 6. Insertion delay and skew, from the clock pin (R09)
+.. list-table:: Table 6. Insertion delay and skew, from the clock pin (R12)
    :header-rows: 1
    :widths: 16 10 24 24 26
 
@@ -231,34 +231,34 @@ delay of Table 6 after the block's ``clk`` pin. Sign-off assumes a
      - Skew over all registers
    * - ``clk``
      - SS
-     - 401.4 ps
-     - 39.6 ps (241 registers)
-     - 226.6 ps (late), 198.2 ps (early)
+     - 481.4 ps
+     - 27.8 ps (241 registers)
+     - 75.5 ps (late), 68.9 ps (early)
    * - ``clk``
      - TT
-     - 303.8 ps
-     - 28.8 ps
-     - to be filled from the run of record
+     - 348.6 ps
+     - 19.4 ps
+     - not reported (the clock report times SS and FF)
    * - ``clk``
      - FF
-     - 249.5 ps
-     - 26.1 ps
-     - 196.9 ps (late), 170.9 ps (early)
+     - 275.3 ps
+     - 15.2 ps
+     - 59.2 ps (late), 53.8 ps (early)
    * - ``reg_clk``
      - SS
-     - 154.0 ps
-     - 5.2 ps (77 registers)
-     - 10.8 ps (late)
+     - 155.7 ps
+     - 6.3 ps (76 registers)
+     - 12.6 ps (late)
    * - ``reg_clk``
      - TT
-     - 109.8 ps
-     - 1.1 ps
-     - to be filled from the run of record
+     - 111.0 ps
+     - 2.1 ps
+     - not reported (the clock report times SS and FF)
    * - ``reg_clk``
      - FF
-     - 85.8 ps
-     - 1.4 ps
-     - 2.7 ps (late)
+     - 86.8 ps
+     - 1.0 ps
+     - 3.2 ps (late)
 
 The mean arrivals and port spreads are those of the sign-off ``clocks``
 check, which holds the port registers within 55.6 ps (5% of the period) of
@@ -431,28 +431,28 @@ Power consumption
 =================
 
 Table 10 gives the power of one instance at TT on the bench's workload run
-(sign-off ``power``, R09).
+(sign-off ``power``, R12).
 
-.. list-table:: Table 10. Power of one instance (R09, TT, workload run)
+.. list-table:: Table 10. Power of one instance (R12, TT, workload run)
    :header-rows: 1
    :widths: 50 50
 
    * - Part
      - Power
    * - Total
-     - 119.3 mW
+     - 119.5 mW
    * - SRAM macros
-     - 71.9 mW
+     - 72.0 mW
    * - Clock network
-     - 8.9 mW
+     - 10.5 mW
    * - Registers
-     - 18.0 mW
+     - 17.8 mW
    * - Combinational logic
-     - 20.5 mW
+     - 19.2 mW
    * - Leakage, part of the total
      - 1.5 mW
 
-Four instances draw 4 x 119.3 = 477 mW at TT on this workload.
+Four instances draw 4 x 119.5 = 478 mW at TT on this workload.
 
 Hand-off views
 ==============

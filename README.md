@@ -148,8 +148,10 @@ that the flow stages print. All passed on the final views of R12.
   clock-to-output arc (113.1 ps above the early one at SS). The abstract's
   obstructions stop 2.16 um short of the east edge and 1.83 um short of the
   north edge. `write_sdc` drops the derates' `-cell_delay -net_delay`. The
-  block's IR drop (2.48% on VSS) leaves 0.52% of the 3% for the chip grid,
-  too little to use.
+  block's IR drop (2.58% on VSS in R12) leaves 0.42% of the 3% for the chip
+  grid, too little to use. The integration notes give R12's IR drop, clock
+  insertion and power (Tables 5, 6 and 10 there); their other figures are
+  still R09's.
 
 ## Layout of the repository
 
