@@ -141,9 +141,11 @@ project-checks: checks-selftest check-gds scan-shift clock-report check-views fo
 # ---------------------------------------------------------------------------
 # Full sign-off, from a clean checkout
 # ---------------------------------------------------------------------------
-# The project checks run first; the signoff verdict is the last line.
+# The project checks run first; the signoff verdict is the last line. SIGNOFF_ARGS passes the run's own
+# options: the run of record takes --record, which writes runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: gds report views project-checks
-	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf build/*

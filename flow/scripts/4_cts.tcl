@@ -46,7 +46,10 @@ read_constraints flow
 estimate_parasitics -placement
 report_clock_arrivals
 
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
+repair_timing -setup -setup_margin $setup_margin \
+    -max_buffer_percent $max_buffer_percent -max_utilization $max_utilization
+puts "repair setup: [expr {[clock seconds] - $start}] s"
+repair_timing -hold -setup_margin $hold_setup_margin -hold_margin $hold_margin \
     -max_buffer_percent $max_buffer_percent -max_utilization $max_utilization
 puts "repair: [expr {[clock seconds] - $start}] s"
 detailed_placement

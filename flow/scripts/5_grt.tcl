@@ -98,13 +98,13 @@ proc repair_electrical_and_setup {stage} {
 }
 
 proc repair_hold {stage} {
-    global build_dir grt_setup_margin grt_hold_margin max_buffer_percent max_utilization
+    global build_dir grt_hold_setup_margin grt_hold_margin max_buffer_percent max_utilization
     estimate_parasitics -global_routing -spef_file $build_dir/${stage}.spef
     estimate_parasitics -placement
     foreach corner {slow typ fast} { read_spef -corner $corner $build_dir/${stage}_$corner.spef }
     set placed [placement_snapshot]
     global_route -start_incremental
-    repair_timing -hold -setup_margin $grt_setup_margin -hold_margin $grt_hold_margin \
+    repair_timing -hold -setup_margin $grt_hold_setup_margin -hold_margin $grt_hold_margin \
         -max_buffer_percent $max_buffer_percent -max_utilization $max_utilization
     elapsed "$stage repair_timing -hold"
     legalize_changed $placed
@@ -119,6 +119,13 @@ report_stage_timing 5_grt_repair
 # Legalizing moves cells, and the hold buffers lengthen nets: what either broke is repaired once more.
 repair_electrical_and_setup 5_grt_second
 repair_hold 5_grt_second
+# The second hold repair splits nets after the last slew repair, and R12 came out of detailed routing
+# with 8 pins over the slew limit (worst 0.348 ns) after a repair that had kept 20% of the limit in hand
+# on the routed estimate: slew and load are repaired once more on the final routes.
+set placed [placement_snapshot]
+repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
+elapsed "5_grt_final repair_design"
+legalize_and_route $placed 5_grt_final
 check_placement -verbose
 global_connect
 report_cell_share

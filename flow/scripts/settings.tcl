@@ -126,8 +126,13 @@ set sram_window_high      -20
 # ===========================================================================
 # Timing repair
 # ===========================================================================
-# Margins in ps. The hold margin covers the difference between estimated and extracted wires.
-set setup_margin       0
+# Margins in ps. The hold margin covers the difference between estimated and extracted wires. The setup
+# margin is taken on the placement estimate of the built tree, where repair is cheap, so that the global
+# route starts with the headroom that its own margin (below) asks for: R12's worst extracted path
+# (-27.3 ps) had read +14.3 ps on the routed estimate, a difference of 41.6 ps. The hold repair keeps
+# its own, smaller setup margin, so that the setup margin never bars a hold buffer.
+set setup_margin       40
+set hold_setup_margin  5
 set hold_margin        10
 set max_buffer_percent 20
 set max_utilization    70
@@ -164,10 +169,14 @@ foreach flavour {R L SL} {
 # Repair on global-route parasitics
 # ===========================================================================
 # Margins in ps against the global-route estimate. R09's extracted hold was 14 ps worse than its
-# global-route estimate, and its extracted setup 13 ps better. Slew and load keep this share (percent)
+# global-route estimate, and its extracted setup 13 ps better; R12's extracted setup was 41.6 ps worse
+# (the solver's paths from the free-running tree to the ring clock gate's branch, whose launch drove
+# six loads at 273 ps of slew). The setup repair keeps 40 ps in hand; the hold repair keeps the old
+# 5 ps of setup, so that it is not barred from the hold buffers it needs. Slew and load keep this share (percent)
 # of their limits in hand: on R10's worst nets the extracted slew was 10% above the routed estimate
 # (0.64 against 0.58 ns).
-set grt_setup_margin 5
+set grt_setup_margin 40
+set grt_hold_setup_margin 5
 set grt_hold_margin  20
 set grt_slew_margin  20
 set grt_cap_margin   20
