@@ -141,3 +141,16 @@ compared with it.
      - 0
      - 0 router violations
      - 132,567 cells placed, 154,411 final; 22,723 um2 of logic cells
+   * - R13
+     - a1c10c7 (setup margin of 40 ps at the tree stage and at global
+       route; slew repaired after the last hold repair), one ``make
+       signoff`` from a clean checkout
+     - clock tree; cut off by the session's end during the global route
+     - +32.9 after the tree; -108.8 first global route
+     - 0.00 after the tree; -0.42 first global route
+     - +9.0 after the tree (placement estimate, FF); -20.9 first global
+       route
+     - 0 on the first global route
+     - not routed
+     - 132,567 cells placed, 142,589 after the tree; 21,804 um2 of logic
+       cells

@@ -26,6 +26,17 @@ func SS; 8 pins over the slew limit at SS, worst 0.348 ns), and `clocks`
 and `rtl`, which fail only on pending rows of R10 that are no longer needed
 (removed since).
 
+Since R12, commit a1c10c7 asks the tree stage and the global route's
+setup repair for 40 ps of setup in hand (R12's worst extracted path had
+read 41.6 ps better on the routed estimate) and repairs slew once more
+after the last hold repair. Its first whole `make signoff` from a clean
+checkout, run R13 (record `runs/R13-setup-margin.rst`), was cut off by the
+end of the session during the global route: after the tree it reads setup
++32.9 ps (R12 +3.9 ps) for 20 resizes, and its first global route a
+register spread of 76.9 ps (R12 59.3 ps). Nothing of it is routed, so the
+figures below and every verdict are still R12's, on the flow of commit
+7d3c611.
+
 R12 took the flow again from synthesis with a fix for each cause found in
 run R10: register names kept through synthesis (`-nordff -nofsm`), leaf
 buffers moved beside their flops, and the global route, a conditional leaf
@@ -111,20 +122,27 @@ that the flow stages print. All passed on the final views of R12.
   route read the path with 14 ps to spare. Next: repair those drivers on
   the extracted wires (`make eco`), or split the gated branches lower in
   the tree so that the derate's common part grows.
+  Commit a1c10c7 keeps 40 ps of setup in hand at the tree stage and at
+  global route; not yet through a routed run (R13 was cut off).
 - `signoff` electrical: 8 pins over the 0.32 ns slew limit at SS (worst
   0.348 ns), which the repair at global route left inside its 20% margin on
-  the routed estimate. Not traced net by net.
+  the routed estimate. Not traced net by net. Commit a1c10c7 repairs slew
+  again after the last hold repair, which split nets after R12's last slew
+  repair; not yet through a routed run.
 - The repair stage on the routed database (`make eco`, touched nets only)
   has not been carried through on this design: on R09's route it touched
   8,139 nets and its detailed route had not ended after 70 minutes at 31 GB.
   R12's misses would touch far fewer nets; it has not been run on R12.
-- CI took 31.2 minutes on a clean clone of commit 7d3c611 at its default
-  threads while a global route ran beside it (29.9 minutes for commit
-  d8257ce alone), against an aim of 20 to 25 minutes; the flow lane through
-  placement (25.3 minutes) sets it. See Table 2.
-- `make signoff` has not yet been run once as a single command from a clean
-  checkout: R12 was built stage by stage as its scripts were fixed, with the
-  commits named above.
+- CI took 29.8 minutes on a clean clone of commit a1c10c7 at its default
+  threads while R13's synthesis and placement ran beside it (31.2 minutes
+  for commit 7d3c611 beside a global route), against an aim of 20 to 25
+  minutes; the flow lane (23.4 minutes to placement, then 6.4 minutes of
+  placed checks) sets it. See Table 2.
+- `make signoff` has not yet been run to its end as a single command from
+  a clean checkout: R12 was built stage by stage as its scripts were fixed,
+  with the commits named above, and R13, the first such run, was cut off in
+  its global route. A whole run takes about five hours (R12's stage times).
+  No release has been declared.
 - Mutant survivors, each argued equivalent (no port or register value can
   differ): the iteration engine's group select inverted while idle
   (`start` loads 0 anyway); the drain's gap counter reset removed (the
@@ -209,6 +227,7 @@ Table 2. Times of the CI lanes.
 | Flow lane through placement: synthesis, floorplan to taps, scan, placement | 10 | 7.1, 6.1, 0.5, 15.2 min (28.8 min) |
 | Flow lane: synthesis, floorplan to taps, scan, placement, two placed reports, `--early`, floorplan check | 6 | 9.1, 8.5, 0.8, 16.6, 3.1, 3.7, 0.3 min (42.1 min) |
 | Whole `.ci/run` on a clean clone of commit d8257ce at the defaults: RTL lane, flow lane through placement, placed checks side by side | 5, 10, 3 | 19.2 min, 23.5 min, 6.4 min (29.9 min) |
+| Whole `.ci/run` on a clean clone of commit a1c10c7 at the defaults, beside run R13's synthesis and placement (14 threads) | 5, 10, 3 | 20.3 min, 23.4 min, 6.4 min (29.8 min) |
 
 Synthesis runs on one core whatever the setting. A clean-clone run of
 `.ci/run` (commit e71c6d4) with an empty HOME, `CI_FLOW_THREADS=6` and
