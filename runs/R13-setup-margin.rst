@@ -115,6 +115,30 @@ write-data pin (-108.8 ps, R12 -71.0 ps); the register endpoints miss by
 18.7 ps at most. Which leaves are late, and why the route differs from
 R12's on an almost equal database, was not read before the cut-off.
 
+First repair on the routed estimate
+-----------------------------------
+
+The first of the stage's two repair rounds also ended before the cut-off
+(times from the stage's start)::
+
+   [INFO RSZ-0034] Found 308 slew violations.
+   [INFO RSZ-0038] Inserted 512 buffers in 266 nets.
+   5_grt_repair repair_design: 1689 s
+   [INFO RSZ-0094] Found 63 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 11 instances: 1 up, 0 up match, 0 down, 10 VT
+   5_grt_repair repair_timing -setup: 1800 s
+   [INFO RSZ-0046] Found 10584 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 11113 hold buffers.
+   5_grt_repair repair_timing -hold: 2441 s
+   timing 5_grt_repair: setup WNS 41.8 ps, TNS 0.0 ps at slow; hold WNS -6.8 ps, TNS -19.8 ps at fast
+
+With 40 ps asked, 63 endpoints lay inside the margin on the routed estimate
+and 11 resizes took setup to +41.8 ps (R12's first round: +14.3 ps with a
+5 ps margin), so the headroom asked for is reached on the estimate at a
+cost of a few cells. The hold left after this round (-6.8 ps, R12 +3.4 ps)
+is for the second round; the second round and the final slew repair had
+not ended at the cut-off.
+
 CI on the same commit
 =====================
 

@@ -146,7 +146,8 @@ compared with it.
        route; slew repaired after the last hold repair), one ``make
        signoff`` from a clean checkout
      - clock tree; cut off by the session's end during the global route
-     - +32.9 after the tree; -108.8 first global route
+     - +32.9 after the tree; -108.8 first global route; +41.8 after the
+       first repair round
      - 0.00 after the tree; -0.42 first global route
      - +9.0 after the tree (placement estimate, FF); -20.9 first global
        route

@@ -32,8 +32,10 @@ read 41.6 ps better on the routed estimate) and repairs slew once more
 after the last hold repair. Its first whole `make signoff` from a clean
 checkout, run R13 (record `runs/R13-setup-margin.rst`), was cut off by the
 end of the session during the global route: after the tree it reads setup
-+32.9 ps (R12 +3.9 ps) for 20 resizes, and its first global route a
-register spread of 76.9 ps (R12 59.3 ps). Nothing of it is routed, so the
++32.9 ps (R12 +3.9 ps) for 20 resizes, its first global route a
+register spread of 76.9 ps (R12 59.3 ps), and the global route's first
+repair round setup +41.8 ps on the routed estimate (R12 +14.3 ps) for 11
+resizes. Nothing of it is routed, so the
 figures below and every verdict are still R12's, on the flow of commit
 7d3c611.
 
