@@ -84,18 +84,25 @@ checks-selftest:
 	! scripts/four_state.sh --plant ack --out build/four_state_ack
 	$(PYTHON) tests/cases/views/make_views.py --out build/views_case
 	$(VIEWS_CASE) VIEWS_STEP=pins   VIEWS_DIR=build/views_case/clean $(CHECK_VIEWS)
+	$(PYTHON) scripts/check_abstract.py --tech $(CASE_TECH_LEF) build/views_case/clean/mini.lef
 	$(VIEWS_CASE) VIEWS_STEP=routed VIEWS_DIR=build/views_case/clean $(CHECK_VIEWS)
+	$(VIEWS_CASE) VIEWS_STEP=sdc    VIEWS_DIR=build/views_case/clean $(CHECK_VIEWS)
 	$(VIEWS_CASE) VIEWS_STEP=model  VIEWS_DIR=build/views_case/clean $(CHECK_VIEWS)
 	! $(VIEWS_CASE) VIEWS_STEP=pins  VIEWS_DIR=build/views_case/moved_pin $(CHECK_VIEWS)
-	! $(VIEWS_CASE) VIEWS_STEP=model VIEWS_DIR=build/views_case/shifted_arc $(CHECK_VIEWS)
+	! $(PYTHON) scripts/check_abstract.py --tech $(CASE_TECH_LEF) build/views_case/abstract_gap/mini.lef
+	! $(VIEWS_CASE) VIEWS_STEP=model VIEWS_DIR=build/views_case/optimistic_arc $(CHECK_VIEWS)
+	! $(VIEWS_CASE) VIEWS_STEP=model VIEWS_DIR=build/views_case/late_only $(CHECK_VIEWS)
+	! $(VIEWS_CASE) VIEWS_STEP=sdc   VIEWS_DIR=build/views_case/sdc_without_derates $(CHECK_VIEWS)
 	! $(VIEWS_CASE) VIEWS_STEP=model VIEWS_DIR=build/views_case/unknown_sdc_line $(CHECK_VIEWS)
 	! $(VIEWS_CASE) VIEWS_STEP=pins  VIEWS_DIR=build/views_case/missing $(CHECK_VIEWS)
 
 # View check: openroad runs scripts/check_views.tcl one step a session. The case is a seven-cell block
-# with its own views, made by tests/cases/views/make_views.py, timed at the slow corner without parasitics.
+# with its own views, made by tests/cases/views/make_views.py with the flow's view stages, timed in func
+# at the slow corner without parasitics.
 CHECK_VIEWS = FLOW_THREADS=$(FLOW_THREADS) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/check_views.tcl
 VIEWS_CASE  = FLOW_BUILD=build/views_case VIEWS_TOP=mini VIEWS_DB=build/views_case/mini.odb VIEWS_SPEF=none \
-              VIEWS_SDC=build/views_case/mini.sdc VIEWS_OUT=build/views_case/check VIEWS_CORNER=slow
+              VIEWS_SDC=build/views_case/mini.sdc VIEWS_OUT=build/views_case/check VIEWS_MODE=func VIEWS_CORNER=slow
+CASE_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 # ---------------------------------------------------------------------------
 # Physical flow
@@ -119,24 +126,51 @@ clock-report: $(FLOW_BUILD)/6_final_func_timing.rpt
 	CLOCK_DB=$(FLOW_BUILD)/6_final.odb CLOCK_SPEF=$(FLOW_BUILD)/6_final_func.spef CLOCK_REPORT=$(FLOW_BUILD)/clock_report.rpt \
 	    FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) openroad -no_init -no_splash -exit scripts/clock_report.tcl
 
-# The routed tables take a few minutes a corner and are kept in build/check_views until the layout changes.
-check-views: views build/check_views/routed_slow.tsv build/check_views/routed_fast.tsv
+# One block session a mode and corner for each of the routed tables and the hand-off SDC comparisons,
+# a short chip-of-one session for each pair of models. Each passing step leaves a stamp in
+# build/check_views, so a rerun repeats only what its inputs changed.
+VIEWS_TECH_LEF = $(KIT_DIR)/asap7/lef/asap7_tech_1x_201209.lef
+VIEWS_OF = VIEWS_MODE=$(word 1,$(subst _, ,$(1))) VIEWS_CORNER=$(word 2,$(subst _, ,$(1)))
+VIEW_CHECKS = build/check_views/pins.pass \
+              $(foreach view,$(MODEL_VIEWS),build/check_views/sdc_$(view).pass build/check_views/model_$(view).pass)
+
+check-views: $(VIEW_CHECKS)
+	@echo "check-views: abstract, $(words $(MODEL_VIEWS)) hand-off SDCs and $(words $(MODEL_VIEWS)) pairs of models pass"
+
+build/check_views/pins.pass: $(FLOW_BUILD)/willet_fec.lef $(FLOW_BUILD)/6_final.odb scripts/check_views.tcl scripts/check_abstract.py
 	FLOW_BUILD=$(FLOW_BUILD) VIEWS_STEP=pins $(CHECK_VIEWS)
-	FLOW_BUILD=$(FLOW_BUILD) VIEWS_STEP=model VIEWS_CORNER=slow $(CHECK_VIEWS)
-	FLOW_BUILD=$(FLOW_BUILD) VIEWS_STEP=model VIEWS_CORNER=fast $(CHECK_VIEWS)
+	$(PYTHON) scripts/check_abstract.py --tech $(VIEWS_TECH_LEF) $(FLOW_BUILD)/willet_fec.lef
+	touch $@
 
-# The same faults planted in copies of the block's own views; each run must fail.
-check-views-planted: views build/check_views/routed_slow.tsv
-	$(PYTHON) tests/cases/views/make_views.py --plant-only $(FLOW_BUILD) --out build/views_planted
-	! FLOW_BUILD=$(FLOW_BUILD) VIEWS_STEP=pins VIEWS_DIR=build/views_planted/moved_pin $(CHECK_VIEWS)
-	! FLOW_BUILD=$(FLOW_BUILD) VIEWS_STEP=model VIEWS_CORNER=slow VIEWS_DIR=build/views_planted/shifted_arc \
-	    VIEWS_OUT=build/views_planted/check VIEWS_TABLES=build/check_views $(CHECK_VIEWS)
+build/check_views/routed_%.tsv: $(FLOW_BUILD)/6_final_func_timing.rpt scripts/check_views.tcl $(SDC_FILES)
+	FLOW_BUILD=$(FLOW_BUILD) VIEWS_STEP=routed $(call VIEWS_OF,$*) $(CHECK_VIEWS)
 
-build/check_views/routed_%.tsv: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/willet_fec_func.sdc $(FLOW_BUILD)/6_final_func_timing.rpt \
-                                scripts/check_views.tcl $(SDC_FILES)
-	FLOW_BUILD=$(FLOW_BUILD) VIEWS_STEP=routed VIEWS_CORNER=$* $(CHECK_VIEWS)
+build/check_views/sdc_%.pass: build/check_views/routed_%.tsv $(FLOW_BUILD)/willet_fec_%.sdc
+	FLOW_BUILD=$(FLOW_BUILD) VIEWS_STEP=sdc $(call VIEWS_OF,$*) $(CHECK_VIEWS)
+	touch $@
 
-project-checks: checks-selftest check-gds scan-shift clock-report check-views four-state check-floorplan
+build/check_views/model_%.pass: build/check_views/routed_%.tsv $(FLOW_BUILD)/willet_fec_%.sdc $(FLOW_BUILD)/willet_fec.lef \
+                                $(FLOW_BUILD)/willet_fec_%_early.lib $(FLOW_BUILD)/willet_fec_%_late.lib
+	FLOW_BUILD=$(FLOW_BUILD) VIEWS_STEP=model $(call VIEWS_OF,$*) $(CHECK_VIEWS)
+	touch $@
+
+# The faults of the view check planted in copies of the block's own views (tests/cases/views/make_views.py);
+# each run must fail: a pin moved, an input's setup 10 ps optimistic, the early model of the outputs made
+# the late one, a gap in the M3 obstruction, and the func SDC at the slow corner without its derates.
+PLANTED = build/views_planted
+check-views-planted: views build/check_views/routed_func_slow.tsv
+	$(PYTHON) tests/cases/views/make_views.py --plant-only $(FLOW_BUILD) --out $(PLANTED)
+	! FLOW_BUILD=$(FLOW_BUILD) VIEWS_STEP=pins VIEWS_DIR=$(PLANTED)/moved_pin $(CHECK_VIEWS)
+	! FLOW_BUILD=$(FLOW_BUILD) VIEWS_STEP=model $(call VIEWS_OF,func_slow) VIEWS_DIR=$(PLANTED)/optimistic_arc \
+	    VIEWS_OUT=$(PLANTED)/check VIEWS_TABLES=build/check_views $(CHECK_VIEWS)
+	! FLOW_BUILD=$(FLOW_BUILD) VIEWS_STEP=model $(call VIEWS_OF,func_slow) VIEWS_DIR=$(PLANTED)/late_only \
+	    VIEWS_OUT=$(PLANTED)/check VIEWS_TABLES=build/check_views $(CHECK_VIEWS)
+	! $(PYTHON) scripts/check_abstract.py --tech $(VIEWS_TECH_LEF) $(PLANTED)/abstract_gap/willet_fec.lef
+	! FLOW_BUILD=$(FLOW_BUILD) VIEWS_STEP=sdc $(call VIEWS_OF,func_slow) VIEWS_DIR=$(PLANTED)/sdc_without_derates \
+	    VIEWS_OUT=$(PLANTED)/check VIEWS_TABLES=build/check_views $(CHECK_VIEWS)
+	@echo "check-views-planted: each planted fault failed the view check"
+
+project-checks: checks-selftest check-gds scan-shift clock-report check-views check-views-planted four-state check-floorplan
 
 # ---------------------------------------------------------------------------
 # Full sign-off, from a clean checkout

@@ -139,27 +139,49 @@ $(FLOW_BUILD)/6_final_%_timing.rpt: $(FLOW_BUILD)/6_final.odb flow/scripts/6_rep
 	$(call run_stage,REPORT_MODE=$* QT_QPA_PLATFORM=offscreen,6_report,6_report_$*)
 
 # Hand-off views of the final layout, each session loading only what its view needs: the abstract and
-# the netlists; each mode's SDC; a timing model for each corner; and the parasitics of each corner,
-# which are the one func extraction of the report stage.
-VIEWS := willet_fec.lef willet_fec.v willet_fec_pg.v willet_fec_func.sdc willet_fec_shift.sdc \
-         willet_fec_slow.lib willet_fec_fast.lib willet_fec_slow.spef willet_fec_fast.spef
+# the netlists; the SDC of each mode at each corner; a pair of timing models (early and late) for each
+# mode at each corner; and the parasitics of each corner, which are the one func extraction of the
+# report stage.
+MODEL_VIEWS := func_slow func_fast shift_slow shift_fast
+
+# The measurement tables and stub models stay after the models are written, for the run records.
+.SECONDARY:
+VIEWS := willet_fec.lef willet_fec.v willet_fec_pg.v willet_fec_slow.spef willet_fec_fast.spef \
+         $(foreach view,$(MODEL_VIEWS),willet_fec_$(view).sdc willet_fec_$(view)_early.lib willet_fec_$(view)_late.lib)
 views: $(addprefix $(FLOW_BUILD)/,$(VIEWS))
 
-$(FLOW_BUILD)/willet_fec.lef $(FLOW_BUILD)/willet_fec.v $(FLOW_BUILD)/willet_fec_pg.v &: $(FLOW_BUILD)/6_final.odb \
-                                                                                       flow/scripts/6_views.tcl
+$(FLOW_BUILD)/willet_fec_shapes.lef $(FLOW_BUILD)/willet_fec.v $(FLOW_BUILD)/willet_fec_pg.v &: $(FLOW_BUILD)/6_final.odb \
+                                                                                              flow/scripts/6_views.tcl
 	$(call run_stage,VIEW=layout,6_views,6_views_layout)
 
-$(FLOW_BUILD)/willet_fec_func.sdc $(FLOW_BUILD)/willet_fec_shift.sdc: $(FLOW_BUILD)/willet_fec_%.sdc: \
-        $(FLOW_BUILD)/6_final_func_timing.rpt flow/scripts/6_views.tcl $(SDC_FILES)
+$(FLOW_BUILD)/willet_fec.lef: $(FLOW_BUILD)/willet_fec_shapes.lef flow/scripts/abstract_obstructions.py
+	python3 flow/scripts/abstract_obstructions.py --tech $(KIT_DIR)/asap7/lef/asap7_tech_1x_201209.lef $< $@
+
+$(FLOW_BUILD)/willet_fec_%.sdc: $(FLOW_BUILD)/6_final_func_timing.rpt flow/scripts/6_views.tcl $(FLOW_TCL) $(SDC_FILES)
 	$(call run_stage,VIEW=$*,6_views,6_views_$*)
 
-# write_timing_model counts a port's driving cell into each of its arcs, and the top counts its own
-# again: on R09 that hid 73 ps of hold at in_data[40]. The models are written without any driver.
-$(FLOW_BUILD)/willet_fec_model.sdc: $(FLOW_BUILD)/willet_fec_func.sdc
-	grep -v '^set_driving_cell' $< > $@
+# Timing models (flow/scripts/6_model.tcl explains the two measuring sessions). MODEL_VIEW_ENV splits
+# func_slow into mode and corner; MODEL_LIBS gives the corner's nominal voltage and temperature.
+MODEL_DIR = $(FLOW_BUILD)/model
+MODEL_VIEW_ENV = MODEL_MODE=$(word 1,$(subst _, ,$(1))) MODEL_CORNER=$(word 2,$(subst _, ,$(1))) MODEL_DIR=$(MODEL_DIR)
+MODEL_LIBS = $(KIT_DIR)/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_$(if $(findstring slow,$(1)),SS,FF)_nldm_220123.lib
+MODEL_AREA = $$(awk '/^  SIZE/ {print $$2 * $$4}' $(FLOW_BUILD)/willet_fec.lef)
 
-$(FLOW_BUILD)/willet_fec_%.lib: $(FLOW_BUILD)/willet_fec_model.sdc flow/scripts/6_views.tcl
-	$(call run_stage,VIEW=$*,6_views,6_views_$*)
+$(MODEL_DIR)/%_block.tsv: $(FLOW_BUILD)/6_final_func_timing.rpt flow/scripts/6_model.tcl $(FLOW_TCL) $(SDC_FILES)
+	$(call run_stage,MODEL_STEP=block $(call MODEL_VIEW_ENV,$*),6_model,6_model_block_$*)
+
+$(MODEL_DIR)/%_stub_early.lib $(MODEL_DIR)/%_stub_late.lib: $(MODEL_DIR)/%_block.tsv $(FLOW_BUILD)/willet_fec.lef \
+                                                            flow/scripts/write_model.py
+	python3 flow/scripts/write_model.py --stub --block $< --libs $(call MODEL_LIBS,$*) --area $(MODEL_AREA) \
+	    --early $(MODEL_DIR)/$*_stub_early.lib --late $(MODEL_DIR)/$*_stub_late.lib
+
+$(MODEL_DIR)/%_pins.tsv: $(MODEL_DIR)/%_stub_early.lib $(MODEL_DIR)/%_stub_late.lib flow/scripts/6_model.tcl
+	$(call run_stage,MODEL_STEP=pins $(call MODEL_VIEW_ENV,$*),6_model,6_model_pins_$*)
+
+$(FLOW_BUILD)/willet_fec_%_early.lib $(FLOW_BUILD)/willet_fec_%_late.lib: $(MODEL_DIR)/%_block.tsv $(MODEL_DIR)/%_pins.tsv \
+                                                                          flow/scripts/write_model.py
+	python3 flow/scripts/write_model.py --block $< --pins $(MODEL_DIR)/$*_pins.tsv --libs $(call MODEL_LIBS,$*) \
+	    --area $(MODEL_AREA) --early $(FLOW_BUILD)/willet_fec_$*_early.lib --late $(FLOW_BUILD)/willet_fec_$*_late.lib
 
 $(FLOW_BUILD)/willet_fec_%.spef: $(FLOW_BUILD)/6_final_func_timing.rpt
 	cp $(FLOW_BUILD)/6_final_func.spef $@

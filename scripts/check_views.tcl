@@ -2,12 +2,14 @@
 # check_views.tcl : hand-off views read back against the routed layout
 # ---------------------------------------------------------------------------
 # Run from the project root by openroad, one step a session (make check-views):
-#   VIEWS_STEP=pins                       abstract LEF against the layout's pins
-#   VIEWS_STEP=routed VIEWS_CORNER=slow   port timing of the routed block, sign-off SDC
-#   VIEWS_STEP=model  VIEWS_CORNER=slow   port timing of the Liberty model, compared with the routed table
-# VIEWS_DIR holds the views and VIEWS_OUT the tables, VIEWS_TABLES the routed tables if they lie
-# elsewhere. VIEWS_DB, VIEWS_SPEF ("none" for no parasitics) and VIEWS_SDC name the routed block and its
-# sign-off constraints.
+#   VIEWS_STEP=pins                 abstract LEF pins against the layout's pins
+#   VIEWS_STEP=routed  MODE CORNER  port slacks of the routed block with its SPEF and the sign-off SDC
+#   VIEWS_STEP=sdc     MODE CORNER  the same with the hand-off SDC, compared with the routed table
+#   VIEWS_STEP=model   MODE CORNER  the timing models in a chip of one instance, compared with the routed table
+# VIEWS_MODE and VIEWS_CORNER name the mode and corner. VIEWS_DIR holds the views, VIEWS_OUT the tables
+# (VIEWS_TABLES the routed tables, if they lie elsewhere). VIEWS_DB, VIEWS_SPEF ("none" for no
+# parasitics), VIEWS_SDC (sign-off SDC; "MODE" stands for the mode) and VIEWS_TOP name the block.
+# scripts/check_abstract.py judges the abstract's obstructions.
 source flow/scripts/util.tcl
 
 proc setting {name default} {
@@ -20,28 +22,28 @@ proc fail {message} {
 }
 
 set step        [setting VIEWS_STEP ""]
+set mode        [setting VIEWS_MODE func]
 set corner      [setting VIEWS_CORNER slow]
 set top         [setting VIEWS_TOP willet_fec]
 set views_dir   [setting VIEWS_DIR $build_dir]
 set out_dir     [setting VIEWS_OUT build/check_views]
 set database    [setting VIEWS_DB $build_dir/6_final.odb]
 set spef        [setting VIEWS_SPEF $build_dir/6_final_func.spef]
-set signoff_sdc [setting VIEWS_SDC flow/constraints/func.sdc]
-
+set signoff_sdc [string map [list MODE $mode] [setting VIEWS_SDC flow/constraints/MODE.sdc]]
 set tables_dir  [setting VIEWS_TABLES $out_dir]
 
-set lef             $views_dir/$top.lef
-set model_lib       $views_dir/${top}_$corner.lib
-set handoff_sdc     $views_dir/${top}_func.sdc
-set routed_table    $tables_dir/routed_$corner.tsv
-set underated_table $tables_dir/routed_${corner}_underated.tsv
+set view         ${mode}_$corner
+set lef          $views_dir/$top.lef
+set early_lib    $views_dir/${top}_${view}_early.lib
+set late_lib     $views_dir/${top}_${view}_late.lib
+set handoff_sdc  $views_dir/${top}_$view.sdc
+set routed_table $tables_dir/routed_$view.tsv
 
-# Tolerances in ps between the model and the routed block, both without derates: setup and hold slack
-# at an input, and slack and late clock-to-output at an output. The model's arcs are taken with ideal
-# slews at its pins and its clock-to-output with no driver on the clock pin, so on R09 the inputs came
-# within 14 ps of the block and the outputs within 22 ps.
-set check_tolerance  20.0
-set output_tolerance 40.0
+# A model may be at most this much optimistic (its slack above the block's) or pessimistic (below), in
+# ps, on any arc. The hand-off SDC must give the sign-off SDC's slack to within rounding.
+set optimism_limit   1.0
+set pessimism_limit 15.0
+set sdc_limit        0.01
 
 file mkdir $out_dir
 
@@ -49,7 +51,7 @@ file mkdir $out_dir
 # Hand-off SDC
 # ===========================================================================
 # Commands of the written SDC joined across continuation lines. A command outside the list below is a
-# line the check does not understand, and stops it.
+# line the check does not understand, and stops it, as does a file path of the machine that wrote it.
 set known_commands {current_design create_clock set_clock_uncertainty set_propagated_clock set_max_delay
     set_false_path set_load set_driving_cell set_input_delay set_output_delay set_case_analysis
     set_timing_derate}
@@ -69,75 +71,65 @@ proc sdc_commands {path} {
         set line [string trim $line]
         if {$line eq "" || [string index $line 0] eq "#"} continue
         if {[first_word $line] ni $::known_commands} { fail "$path: unparsed line: $line" }
+        if {[regexp {(^|[\s\{"])/(opt|work|var|tmp|home|root|usr)/} $line]} { fail "$path names a path of this machine: $line" }
         lappend commands $line
     }
     return $commands
 }
 
-# Reference pins of the port budgets, and the inputs bounded without clock latency (asynchronous resets).
-proc budget_references {commands} {
-    set pins {}
-    foreach command $commands {
-        if {[regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $command -> pin]} { lappend pins $pin }
-    }
-    return [lsort -unique $pins]
-}
-
-proc unclocked_inputs {commands} {
-    set ports {}
-    foreach command $commands {
-        if {[first_word $command] ne "set_max_delay" || [string first -ignore_clock_latency $command] < 0} continue
-        if {[regexp {\-from \[get_ports \{([^\}]+)\}\]} $command -> port]} { lappend ports $port }
-    }
-    return $ports
-}
-
 # ===========================================================================
-# Port timing
+# Port slacks
 # ===========================================================================
-# One row a data port: setup and hold slack at an input, late and early clock-to-output at an output,
-# in ps; "-" where no path is timed. Clock ports and the unclocked inputs are left out.
+# One row a data port: the worst setup and hold slack of the clocked paths from a rising and a falling
+# transition at an input (checked inside the block) or into an output (checked at the output delay), in
+# ps; "-" where no clocked path is timed. Paths bounded by set_max_delay alone (the asynchronous resets,
+# and scan_enable into the reg_clk flops in shift) have no arc in the model: their worst slack is a row
+# of its own, compared between the two SDCs only. Clock ports, supplies and ports held constant are left
+# out.
 proc value_or_dash {value} {
     if {[string match -nocase *inf* $value] || $value eq ""} { return - }
-    return [format %.2f $value]
+    return [format %.4f $value]
 }
 
 proc port_rows {skip} {
+    # clk and reg_clk have no common period; every path between them is bounded by set_max_delay, so the
+    # timer's warning at each path search (STA-1010) says nothing here.
+    suppress_message STA 1010
     set rows {}
     foreach port [lsort -dictionary [lmap port [get_ports *] { get_full_name $port }]] {
         if {$port in $skip} continue
         set object [get_ports $port]
         set pin [sta::get_port_pin $object]
         if {[sta::is_clock_src $pin]} continue
+        if {[sta::pin_sim_logic_value $pin] in {0 1}} continue
         set direction [get_property $object direction]
-        if {$direction eq "input"} {
-            lappend rows [list $port input [value_or_dash [get_property $pin slack_max]] \
-                [value_or_dash [get_property $pin slack_min]] - -]
-        } else {
-            set late  [tcl::mathfunc::max [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]]
-            set early [tcl::mathfunc::min [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall]]
-            lappend rows [list $port output [value_or_dash [get_property $pin slack_max]] \
-                [value_or_dash [get_property $pin slack_min]] [value_or_dash $late] [value_or_dash $early]]
+        set option [expr {$direction eq "input" ? "from" : "to"}]
+        set row [list port $port $direction]
+        set bounded {}
+        foreach side {max min} {
+            foreach rf {rise fall} {
+                set worst ""
+                foreach end [sta::find_timing_paths -${rf}_$option $object -path_delay $side \
+                                 -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+                    set slack [sta::time_sta_ui [$end slack]]
+                    if {[$end is_path_delay]} {
+                        if {![dict exists $bounded $side] || $slack < [dict get $bounded $side]} { dict set bounded $side $slack }
+                    } elseif {$worst eq "" || $slack < $worst} {
+                        set worst $slack
+                    }
+                }
+                lappend row [value_or_dash $worst]
+            }
         }
+        lappend rows $row
+        dict for {side slack} $bounded { lappend rows [list bounded $port $side [value_or_dash $slack]] }
     }
     return $rows
 }
 
-# Clock arrival at each reference pin of the hand-off budgets (late for -max, early for -min), then
-# the ports.
-proc routed_rows {commands skip} {
-    set rows {}
-    foreach name [budget_references $commands] {
-        set pin [get_pins $name]
-        lappend rows [list reference $name [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
-    }
-    foreach row [port_rows $skip] { lappend rows [list port {*}$row] }
-    return $rows
-}
-
-proc write_table {path header rows} {
+proc write_table {path rows} {
     set file [open $path w]
-    puts $file [join $header \t]
+    puts $file [join {kind name direction setup_rise setup_fall hold_rise hold_fall} \t]
     foreach row $rows { puts $file [join $row \t] }
     close $file
 }
@@ -145,9 +137,30 @@ proc write_table {path header rows} {
 proc read_table {path} {
     if {![file readable $path]} { fail "$path is missing" }
     set file [open $path]
-    set lines [split [string trim [read $file]] \n]
+    set lines [lrange [split [string trim [read $file]] \n] 1 end]
     close $file
     return [lmap line $lines { split $line \t }]
+}
+
+proc rows_of {table kind} {
+    set found {}
+    foreach row $table {
+        if {[lindex $row 0] eq $kind} { dict set found [lindex $row 1] $row }
+    }
+    return $found
+}
+
+# Worst slacks, the reference registers of the budgets with their clock arrivals, and the ports.
+proc block_rows {skip} {
+    sta::worst_slack_cmd max
+    set rows [list [list worst setup - [value_or_dash [sta::time_sta_ui [sta::worst_slack_cmd max]]]] \
+                   [list worst hold - [value_or_dash [sta::time_sta_ui [sta::worst_slack_cmd min]]]]]
+    foreach key [lsort [array names ::clock_arrival::chosen]] {
+        lassign [split $key ,] clock label
+        set pin $::clock_arrival::chosen($key)
+        lappend rows [list reference $clock $label [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+    }
+    return [concat $rows [port_rows $skip]]
 }
 
 # Stops on any warning or error that a command prints, such as an SDC object that matches nothing or
@@ -160,6 +173,64 @@ proc quietly {script} {
     set faults [regexp -all -inline -line {^\[(WARNING|ERROR) [A-Z]+-\d+\].*$} $log]
     set faults [lsearch -all -inline -not -regexp $faults {STA-1212}]
     if {[llength $faults]} { fail "[string range [string trim $script] 0 150]:\n[join $faults \n]" }
+}
+
+# Compares the port rows of two tables arc by arc. Returns the faults and prints the worst difference of
+# each arc kind; a difference is the other table's slack minus the reference's, so above zero is
+# optimism. Limits: {optimism pessimism}.
+set arc_columns {3 "setup rise" 4 "setup fall" 5 "hold rise" 6 "hold fall"}
+proc compare_ports {reference other limits label summary} {
+    lassign $limits optimism pessimism
+    set reference_ports [rows_of $reference port]
+    set other_ports [rows_of $other port]
+    set faults 0
+    set compared 0
+    set worst {}
+    dict for {port row} $reference_ports {
+        if {![dict exists $other_ports $port]} { puts "port $port: no row in the $label table"; incr faults; continue }
+        set other_row [dict get $other_ports $port]
+        set direction [lindex $row 2]
+        foreach {column arc} $::arc_columns {
+            set expected [lindex $row $column]
+            set found [lindex $other_row $column]
+            if {$expected eq "-" && $found eq "-"} continue
+            if {$expected eq "-" || $found eq "-"} {
+                puts "port $port $arc: sign-off $expected, $label $found"
+                incr faults
+                continue
+            }
+            incr compared
+            set difference [expr {$found - $expected}]
+            set kind "$direction [lindex $arc 0]"
+            foreach {side test} {optimism {$difference > [dict get $worst $kind optimism value]} pessimism {$difference < [dict get $worst $kind pessimism value]}} {
+                if {![dict exists $worst $kind $side] || [expr $test]} {
+                    dict set worst $kind $side [dict create value $difference port $port arc $arc]
+                }
+            }
+            if {$difference > $optimism || $difference < -$pessimism} {
+                puts [format "port %s %s: sign-off %.2f ps, %s %.2f ps, difference %+.3f ps (limits +%.2f / -%.2f ps)" \
+                    $port $arc $expected $label $found $difference $optimism $pessimism]
+                incr faults
+            }
+        }
+    }
+    dict for {port row} $other_ports {
+        if {![dict exists $reference_ports $port]} { puts "port $port: in the $label table only"; incr faults }
+    }
+    if {!$compared} { puts "$label: no port timed on both sides"; incr faults }
+    set file [open $summary w]
+    puts $file [join {mode corner kind side difference port arc} \t]
+    foreach kind [lsort [dict keys $worst]] {
+        foreach side {optimism pessimism} {
+            set item [dict get $worst $kind $side]
+            puts [format "%s %s: %-13s most %-10s %+8.3f ps at %s (%s)" $::view $label $kind $side \
+                [dict get $item value] [dict get $item port] [dict get $item arc]]
+            puts $file [join [list $::mode $::corner $kind $side [format %.3f [dict get $item value]] [dict get $item port] [dict get $item arc]] \t]
+        }
+    }
+    close $file
+    puts "$label at $::view: $compared arcs compared, $faults faults"
+    return $faults
 }
 
 # ===========================================================================
@@ -176,7 +247,6 @@ proc edge_of {box die} {
     if {$y1 == $dy1} { return N }
     return inside
 }
-
 proc edge_orders {pins die} {
     set orders {}
     dict for {name pin} $pins {
@@ -272,16 +342,6 @@ if {$step eq "pins"} {
             [lindex $layout_order 0] [lindex $layout_order end]]
     }
 
-    # Obstructions are reported, not judged: the router of the top level must not enter the block on any
-    # of its layers.
-    set obstructions {}
-    foreach box [$master getObstructions] {
-        set layer [[$box getTechLayer] getName]
-        if {![string match M* $layer]} continue
-        dict set obstructions $layer [format "%.3f %.3f %.3f %.3f" [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
-    }
-    dict for {layer box} $obstructions { puts "obstruction $layer: $box um" }
-
     puts "pins: [dict size $layout_pins] in the layout, [dict size $lef_pins] in the LEF, $faults faults"
     if {$faults} { fail "$lef differs from $database in $faults items" }
     puts "CHECK VIEWS PASS: pins of $lef"
@@ -289,217 +349,179 @@ if {$step eq "pins"} {
 }
 
 # ===========================================================================
-# Routed: port timing of the block at one corner
+# Routed and sdc: port slacks of the block at one corner
 # ===========================================================================
-if {$step eq "routed"} {
-    set inputs [list $database $orfs_vars $signoff_sdc $handoff_sdc]
-    if {$spef ne "none"} { lappend inputs $spef }
-    foreach file $inputs {
+# Both read the routed block with its SPEF at one corner alone, as sign-off does: routed with the
+# sign-off SDC, sdc with the hand-off SDC of that mode and corner, whose table must equal the routed one.
+proc open_block {} {
+    foreach file [list $::database $::orfs_vars] {
         if {![file readable $file]} { fail "$file is missing" }
     }
-    set commands [sdc_commands $handoff_sdc]
-
-    open_stage $database [list $corner]
-    if {$spef ne "none"} { read_spef -corner $corner $spef }
+    if {$::spef ne "none" && ![file readable $::spef]} { fail "$::spef is missing" }
+    open_stage $::database [list $::corner]
+    if {$::spef ne "none"} { read_spef -corner $::corner $::spef }
     set ::clock_tree_built 1
-    quietly { read_sdc $signoff_sdc }
-
     set supplies [lmap bterm [[block] getBTerms] { expr {[$bterm getSigType] in {POWER GROUND} ? [$bterm getName] : [continue]} }]
-    set skip [concat [unclocked_inputs $commands] $supplies]
-    write_table $routed_table {kind name direction setup hold late early} [routed_rows $commands $skip]
-    puts "routed port timing at $corner in $routed_table"
+    return $supplies
+}
 
-    # The model maker sets the SDC's derates aside, so its arcs are compared with the block's timing
-    # without derates as well. The difference to the sign-off table is the model's optimism.
-    unset_timing_derate
-    write_table $underated_table {kind name direction setup hold late early} [routed_rows $commands $skip]
-    puts "routed port timing at $corner without derates in $underated_table"
+if {$step eq "routed"} {
+    if {![file readable $signoff_sdc]} { fail "$signoff_sdc is missing" }
+    set supplies [open_block]
+    quietly { read_sdc $signoff_sdc }
+    write_table $routed_table [block_rows $supplies]
+    puts "routed port slacks of $view in $routed_table"
+    exit 0
+}
+
+if {$step eq "sdc"} {
+    set commands [sdc_commands $handoff_sdc]
+    set supplies [open_block]
+    quietly { read_sdc $handoff_sdc }
+    # The hand-off SDC names its reference registers; their arrivals are compared with sign-off's.
+    namespace eval ::clock_arrival {}
+    foreach command $commands {
+        if {[regexp {\-clock \[get_clocks \{([^\}]+)\}\] .*-reference_pin \[get_pins \{([^\}]+)\}\]} $command -> clock pin]} {
+            set ::clock_arrival::chosen($clock,$pin) [get_pins $pin]
+        }
+    }
+    set rows [block_rows $supplies]
+    write_table $out_dir/sdc_$view.tsv $rows
+    set routed [read_table $routed_table]
+
+    set faults 0
+    set expected [rows_of $routed worst]
+    set found [rows_of $rows worst]
+    foreach what {setup hold} {
+        set a [lindex [dict get $expected $what] 3]
+        set b [lindex [dict get $found $what] 3]
+        puts [format "%s worst %s slack: sign-off SDC %s ps, hand-off SDC %s ps" $view $what $a $b]
+        if {$a eq "-" || $b eq "-" || abs($a - $b) > $sdc_limit} { incr faults }
+    }
+    set expected [rows_of $routed reference]
+    set found [rows_of $rows reference]
+    if {[dict keys $expected] ne [dict keys $found]} { puts "reference clocks differ"; incr faults }
+    dict for {clock row} $expected {
+        if {[dict exists $found $clock] && [lindex [dict get $found $clock] 2] ne [lindex $row 2]} {
+            puts "$clock: sign-off SDC refers to [lindex $row 2], hand-off SDC to [lindex [dict get $found $clock] 2]"
+            incr faults
+        }
+    }
+    set expected [rows_of $routed bounded]
+    set found [rows_of $rows bounded]
+    if {[lsort [dict keys $expected]] ne [lsort [dict keys $found]]} { puts "ports bounded by set_max_delay differ"; incr faults }
+    foreach row [lsearch -all -inline -index 0 $routed bounded] {
+        lassign $row kind port side slack
+        set match [lsearch -inline -all -index 1 [lsearch -all -inline -index 0 $rows bounded] $port]
+        set other [lindex [lsearch -inline -index 2 $match $side] 3]
+        if {$other eq "" || $slack eq "-" || $other eq "-" || abs($other - $slack) > $sdc_limit} {
+            puts "port $port bounded $side slack: sign-off SDC $slack ps, hand-off SDC $other ps"
+            incr faults
+        }
+    }
+    incr faults [compare_ports $routed $rows [list $sdc_limit $sdc_limit] "hand-off SDC" $out_dir/sdc_${view}_worst.tsv]
+    if {$faults} { fail "$handoff_sdc times the block unlike the sign-off SDC at $view in $faults items" }
+    puts "CHECK VIEWS PASS: $handoff_sdc"
     exit 0
 }
 
 # ===========================================================================
-# Model: port timing of the Liberty model at one corner
+# Model: the timing models in a chip of one instance
 # ===========================================================================
+# The chip reads the models as the integration notes prescribe: at each corner, the cells' Liberty, the
+# early model with read_liberty -min and the late one with -max; the hand-off SDC of the mode and corner
+# with each budget moved from its reference register to the block's clock pin (the register's late
+# arrival added to a -max input delay and taken from a -max output delay, the early one for -min); the
+# chip's derates on its own cells and nets but not on the model (set_timing_derate 1.0 on its cell),
+# whose arcs already hold the block's; and no SRAM derates, whose cells the model does not have.
 if {$step eq "model"} {
-    foreach file [list $orfs_vars $lef $model_lib $handoff_sdc $routed_table $underated_table] {
+    foreach file [list $orfs_vars $lef $early_lib $late_lib $handoff_sdc $routed_table] {
         if {![file readable $file]} { fail "$file is missing" }
     }
     set commands [sdc_commands $handoff_sdc]
 
-    # A top with one instance of the block, from the model's own ports, read as the chip would: the
-    # technology LEF, the abstract, the cells' Liberty and the model.
+    # Supply pins: VDD and VSS are pg_pins of the right type, and every signal pin names both.
+    foreach lib_file [list $early_lib $late_lib] {
+        set file [open $lib_file]
+        set text [read $file]
+        close $file
+        foreach {name type} {VDD primary_power VSS primary_ground} {
+            set pattern [format {pg_pin \(%s\) \{[^\}]*pg_type : %s;} $name $type]
+            if {![regexp $pattern $text]} { fail "$lib_file has no pg_pin $name of type $type" }
+        }
+        set pins [regexp -all {\n\s*pin\(} $text]
+        foreach supply {power ground} {
+            set related [regexp -all "related_${supply}_pin : V(DD|SS);" $text]
+            if {$related != $pins} { fail "$lib_file: $related of $pins pins name a related $supply pin" }
+        }
+    }
+
     source $orfs_vars
     quietly { read_lef $::env(TECH_LEF) }
     foreach file [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
         if {![string match *fakeram* $file]} { read_lef $file }
     }
     quietly { read_lef $lef }
-    foreach file $::env([string toupper $corner]_LIB_FILES) { read_liberty $file }
-    quietly { read_liberty $model_lib }
-    set library [sta::find_liberty ${top}_$corner]
-    if {$library eq "NULL" || $library eq ""} { fail "$model_lib holds no library ${top}_$corner" }
-    set cell [$library find_liberty_cell $top]
-    if {$cell eq "NULL" || $cell eq ""} { fail "$model_lib holds no cell $top" }
-
-    set declarations {}
-    set connections {}
-    set ports [$cell liberty_port_iterator]
-    while {[$ports has_next]} {
-        set port [$ports next]
-        if {[$port is_pwr_gnd]} continue
-        set name [$port name]
-        set range [expr {[regexp {(\[\d+:\d+\])$} [$port bus_name] -> bits] ? "$bits " : ""}]
-        lappend declarations "  [get_property $port direction] $range$name;"
-        lappend connections ".$name\($name\)"
+    foreach file $::env([string toupper $corner]_LIB_FILES) {
+        if {![string match *fakeram* $file]} { read_liberty $file }
     }
-    $ports finish
-    set wrapper $out_dir/${top}_top.v
-    set file [open $wrapper w]
-    puts $file "module ${top}_top ([join [lmap connection $connections { regsub {^\.(\w+)\(.*} $connection {\1} }] {, }]);"
-    puts $file [join $declarations \n]
-    puts $file "  $top u_block ([join $connections {, }]);"
-    puts $file "endmodule"
-    close $file
+    quietly { read_liberty -min $early_lib }
+    quietly { read_liberty -max $late_lib }
+    set library [sta::find_liberty ${top}_${view}_early]
+    if {$library eq "NULL" || $library eq ""} { fail "$early_lib holds no library ${top}_${view}_early" }
+    set cell [$library find_liberty_cell $top]
+    if {$cell eq "NULL" || $cell eq ""} { fail "$early_lib holds no cell $top" }
+    foreach supply {VDD VSS} {
+        set port [$cell find_liberty_port $supply]
+        if {$port eq "NULL" || ![$port is_pwr_gnd]} { fail "$early_lib: $supply is not a supply pin" }
+    }
+
+    set wrapper $out_dir/${top}_top_$view.v
+    write_chip_of_one $cell $top $wrapper
     quietly { read_verilog $wrapper }
     link_design ${top}_top
 
-    set master [[ord::get_db] findMaster $top]
-    set supplies [lmap mterm [$master getMTerms] { expr {[$mterm getSigType] in {POWER GROUND} ? [$mterm getName] : [continue]} }]
-    set skip [concat [unclocked_inputs $commands] $supplies]
-
-    # The hand-off SDC, read as the top would read it. The budgets move from the reference pin, which the
-    # model does not have, to the clock port: the reference pin's arrival is added to an input delay and
-    # taken from an output delay. The derates are left for the second pass, and lines about the block's
-    # own cells (the SRAM derates) have nothing to act on here.
-    set budgets {}
-    set derates {}
+    set routed [read_table $routed_table]
+    set references [rows_of $routed reference]
+    set budgets 0
     foreach command $commands {
         set name [first_word $command]
         if {$name eq "current_design"} continue
-        if {$name eq "set_timing_derate"} {
-            if {![string match {*get_lib_cells*} $command]} { lappend derates $command }
-            continue
-        }
-        if {$name in {set_input_delay set_output_delay}} {
-            if {![regexp {^(\S+) (\S+) (.*)-reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} $command -> name delay options pin target]} {
+        if {$name eq "set_timing_derate" && [string match {*get_lib_cells*fakeram*} $command]} continue
+        if {$name in {set_input_delay set_output_delay} && [string match *-reference_pin* $command]} {
+            if {![regexp {^(\S+) (\S+) (.*)-clock \[get_clocks \{([^\}]+)\}\] (.*)-reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} \
+                      $command -> name delay before clock between pin target]} {
                 fail "$handoff_sdc: unparsed line: $command"
             }
-            lappend budgets [list $name $delay $options $pin $target]
+            set matched {}
+            dict for {reference_clock row} $references {
+                if {[lindex $row 2] eq $pin} { set matched $row }
+            }
+            if {$matched eq ""} { fail "no routed arrival for the reference register $pin" }
+            lassign [lrange $matched 3 4] late early
+            set arrival [expr {[string match *-min* "$before$between"] ? $early : $late}]
+            set delay [expr {$name eq "set_input_delay" ? $delay + $arrival : $delay - $arrival}]
+            quietly "$name $delay $before-clock \[get_clocks {$clock}\] $between$target"
+            incr budgets
             continue
         }
         quietly $command
     }
-
-    proc apply_budgets {budgets table} {
-        set references {}
-        foreach row [lrange $table 1 end] {
-            if {[lindex $row 0] eq "reference"} { dict set references [lindex $row 1] [lrange $row 2 3] }
-        }
-        foreach budget $budgets {
-            lassign $budget name delay options pin target
-            if {![dict exists $references $pin]} { fail "no routed arrival for reference pin $pin" }
-            lassign [dict get $references $pin] late early
-            set arrival [expr {[string match *-min* $options] ? $early : $late}]
-            set delay [expr {$name eq "set_input_delay" ? $delay + $arrival : $delay - $arrival}]
-            quietly "$name $delay $options$target"
+    if {!$budgets} { fail "$handoff_sdc has no budget with a reference register" }
+    foreach side {early late} {
+        foreach model_side {early late} {
+            quietly { set_timing_derate -$side -cell_delay 1.0 [get_lib_cells ${top}_${view}_$model_side/$top] }
         }
     }
 
-    proc remove_budgets {budgets} {
-        foreach budget $budgets {
-            lassign $budget name delay options pin target
-            regexp {\-clock \[get_clocks \{([^\}]+)\}\]} $options -> clock
-            quietly "un$name -clock $clock $target"
-        }
-    }
-
-    # Compares two tables port by port and returns the faults; with a tolerance of "-", only reports
-    # the worst difference of each kind.
-    proc compare_tables {routed model tolerances label} {
-        set model_rows {}
-        foreach row [lrange $model 1 end] {
-            if {[lindex $row 0] eq "port"} { dict set model_rows [lindex $row 1] $row }
-        }
-        set faults 0
-        set compared 0
-        set worst {}
-        foreach row [lrange $routed 1 end] {
-            lassign $row kind port direction
-            if {$kind ne "port"} continue
-            if {![dict exists $model_rows $port]} { puts "port $port: no row in the model"; incr faults; continue }
-            set model_row [dict get $model_rows $port]
-            dict unset model_rows $port
-            set columns [expr {$direction eq "input" ? {3 setup 4 hold} : {3 setup 5 late}}]
-            foreach {column what} $columns {
-                set routed_value [lindex $row $column]
-                set model_value [lindex $model_row $column]
-                if {$routed_value eq "-" && $model_value eq "-"} continue
-                if {$routed_value eq "-" || $model_value eq "-"} {
-                    puts "port $port $what: routed $routed_value, model $model_value"
-                    incr faults
-                    continue
-                }
-                incr compared
-                set difference [expr {$model_value - $routed_value}]
-                set key "$direction $what"
-                if {![dict exists $worst $key] || abs($difference) > abs([lindex [dict get $worst $key] 0])} {
-                    dict set worst $key [list $difference $port $routed_value $model_value]
-                }
-                set limit [dict get $tolerances $direction]
-                if {$limit ne "-" && abs($difference) > $limit} {
-                    puts [format "port %s %s: routed %.2f ps, model %.2f ps, difference %+.2f ps (tolerance %.1f ps)" \
-                        $port $what $routed_value $model_value $difference $limit]
-                    incr faults
-                }
-            }
-        }
-        foreach port [dict keys $model_rows] { puts "port $port: in the model only"; incr faults }
-        if {!$compared} { puts "$label: no port timed on both sides"; incr faults }
-        dict for {key item} $worst {
-            lassign $item difference port routed_value model_value
-            puts [format "%s: worst %-12s difference %+7.2f ps at %s (routed %.2f, model %.2f)" \
-                $label $key $difference $port $routed_value $model_value]
-        }
-        return $faults
-    }
-
-    # Pass one: model against the block without derates, within the tolerances.
-    set underated [read_table $underated_table]
-    apply_budgets $budgets $underated
-    set rows [routed_rows {} $skip]
-    write_table $out_dir/model_${corner}_underated.tsv {kind name direction setup hold late early} $rows
-    set faults [compare_tables $underated [concat [list header] $rows] \
-        [list input $check_tolerance output $output_tolerance] "model against routed, no derates"]
-
-    # Pass two: the top's derates on the drivers, none on the model, against the sign-off timing. The
-    # differences are the model's optimism and are reported only.
-    set signoff [read_table $routed_table]
-    remove_budgets $budgets
-    apply_budgets $budgets $signoff
-    foreach command $derates { quietly $command }
-    quietly { set_timing_derate -early 1.0 [get_lib_cells ${top}_$corner/$top] }
-    quietly { set_timing_derate -late  1.0 [get_lib_cells ${top}_$corner/$top] }
-    set rows [routed_rows {} $skip]
-    write_table $out_dir/model_$corner.tsv {kind name direction setup hold late early} $rows
-    compare_tables $signoff [concat [list header] $rows] {input - output -} "model against sign-off"
-
-    # The model has one clock-to-output arc, the late one, so a top reads output hold from it.
-    set gap {}
-    foreach row [lrange $signoff 1 end] {
-        lassign $row kind port direction setup hold late early
-        if {$kind eq "port" && $direction eq "output" && $late ne "-" && $early ne "-"} {
-            lappend gap [list [expr {$late - $early}] $port $early $late]
-        }
-    }
-    if {[llength $gap]} {
-        lassign [lindex [lsort -real -decreasing -index 0 $gap] 0] difference port early late
-        puts [format "early clock-to-output up to %.2f ps below the late one (%s: %.2f against %.2f ps)" $difference $port $early $late]
-    }
-
-    puts "model at $corner: $faults faults"
-    if {$faults} { fail "$model_lib differs from the routed block at $corner in $faults items" }
-    puts "CHECK VIEWS PASS: $model_lib at $corner"
+    set master [[ord::get_db] findMaster $top]
+    set supplies [lmap mterm [$master getMTerms] { expr {[$mterm getSigType] in {POWER GROUND} ? [$mterm getName] : [continue]} }]
+    set rows [block_rows $supplies]
+    write_table $out_dir/model_$view.tsv $rows
+    set faults [compare_ports $routed $rows [list $optimism_limit $pessimism_limit] "model" $out_dir/model_${view}_worst.tsv]
+    if {$faults} { fail "the models of $view differ from the routed block in $faults items" }
+    puts "CHECK VIEWS PASS: models of $view"
     exit 0
 }
 
-fail "VIEWS_STEP must be pins, routed or model, not '$step'"
+fail "VIEWS_STEP must be pins, routed, sdc or model, not '$step'"

@@ -1,8 +1,8 @@
 # ---------------------------------------------------------------------------
 # 6_views.tcl : hand-off views of the final layout
 # ---------------------------------------------------------------------------
-# VIEW names the session: layout (abstract and netlists), func or shift (that mode's SDC), slow or fast
-# (that corner's timing model).
+# VIEW names the session: layout (abstract and netlists) or MODE_CORNER (the SDC of that mode at that
+# corner, such as func_slow). The timing models come from 6_model.tcl and write_model.py.
 source flow/scripts/util.tcl
 set view $::env(VIEW)
 set spef $build_dir/6_final_func.spef
@@ -12,7 +12,8 @@ set spef $build_dir/6_final_func.spef
 # ===========================================================================
 if {$view eq "layout"} {
     open_stage $build_dir/6_final.odb [list slow]
-    write_abstract_lef -bloat_occupied_layers $build_dir/willet_fec.lef
+    # abstract_obstructions.py (flow.mk) extends this abstract's obstructions to the whole outline.
+    write_abstract_lef -bloat_occupied_layers $build_dir/willet_fec_shapes.lef
 
     # The plain netlist leaves out taps, fill and decaps, as 6_final.v does. The LVS netlist keeps
     # every cell, because decaps and taps hold devices in the GDS.
@@ -26,26 +27,45 @@ if {$view eq "layout"} {
 }
 
 # ===========================================================================
-# Constraints of one mode
+# Constraints of one mode at one corner
 # ===========================================================================
-# Both corners are loaded, so the budgets' reference register is the one nearest the mean arrival at
-# each. The kit has one set of extraction rules, so both corners read the same parasitics.
-if {$view in {func shift}} {
-    open_stage $build_dir/6_final.odb
-    foreach corner {slow fast} { read_spef -corner $corner $spef }
-    set ::clock_tree_built 1
-    read_constraints $view
-    write_sdc -no_timestamp $build_dir/willet_fec_$view.sdc
-    exit
+# One corner a session, as sign-off times them: each budget names the register nearest the mean clock
+# arrival of that corner, which is not the same register at the slow and the fast corner (R16: func at
+# SS names u_chien_forney.head_even[2][2]$_DFF_P_ for clk). The SPEF is the one extraction that the
+# kit's rules give, read for the corner.
+lassign [split $view _] mode corner
+if {$mode ni {func shift} || $corner ni {slow fast}} {
+    puts "FAIL: VIEW must be layout or MODE_CORNER with mode func or shift and corner slow or fast, not '$view'"
+    exit 1
 }
+# The view check's own small case names its database, parasitics ("none"), sign-off SDC and output.
+proc setting {name default} {
+    return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+set database [setting SDC_DB $build_dir/6_final.odb]
+set spef     [setting SDC_SPEF $spef]
+set source   [setting SDC_SOURCE flow/constraints/$mode.sdc]
+set target   [setting SDC_OUT $build_dir/willet_fec_$view.sdc]
 
-# ===========================================================================
-# Timing model of one corner
-# ===========================================================================
-# One corner a session: with both loaded, the fast model would take the slow clock-to-output. The
-# model's SDC is the func hand-off SDC without drivers (flow.mk), because write_timing_model counts a
-# port's driver into every arc of that port and the top then counts its own driver again.
-open_stage $build_dir/6_final.odb [list $view]
-read_spef -corner $view $spef
-read_sdc $build_dir/willet_fec_model.sdc
-write_timing_model -scene $view -library_name willet_fec_$view -cell_name willet_fec $build_dir/willet_fec_$view.lib
+open_stage $database [list $corner]
+if {$spef ne "none"} { read_spef -corner $corner $spef }
+set ::clock_tree_built 1
+read_sdc_checked $source
+set written $target.written
+write_sdc -no_timestamp $written
+
+# write_sdc gives the design-wide derates as '-early 0.9500' and '-late 1.0500' without their types. The
+# source sets them on cell and net delays only; without a type a reader may also derate the library's
+# setup and hold times, so the types are written out. Any other derate line stays as written.
+set file [open $written]
+set lines [split [read $file] \n]
+close $file
+set file [open $target w]
+foreach line $lines {
+    if {[regexp {^set_timing_derate (-early|-late) ([\d.]+)$} $line -> side value]} {
+        set line "set_timing_derate $side -cell_delay -net_delay $value"
+    }
+    puts $file $line
+}
+close $file
+file delete $written

@@ -24,17 +24,44 @@ proc open_stage {database {corners {slow fast}}} {
     set_dont_use $dont_use_cells
 }
 
-# Reads a mode's SDC and stops on any object or option that it fails to match.
-proc read_constraints {mode} {
+# Reads an SDC and stops on any object or option that it fails to match.
+proc read_sdc_checked {path} {
     utl::redirectStringBegin
-    read_sdc flow/constraints/$mode.sdc
+    read_sdc $path
     set messages [utl::redirectStringEnd]
     puts -nonewline $messages
     set faults [regexp -all -inline -line {^\[WARNING STA-\d+\].*(not found|no valid objects|matches nothing).*$} $messages]
     if {[llength $faults]} {
-        puts "FAIL: $mode.sdc names objects that do not exist:\n[join $faults \n]"
+        puts "FAIL: $path names objects that do not exist:\n[join $faults \n]"
         exit 1
     }
+}
+
+proc read_constraints {mode} {
+    read_sdc_checked flow/constraints/$mode.sdc
+}
+
+# A chip of one instance, u_block, of a Liberty cell: the top TOP_top takes the cell's signal ports as
+# its own, buses as buses. Writes the Verilog to path.
+proc write_chip_of_one {cell top path} {
+    set declarations {}
+    set names {}
+    set ports [$cell liberty_port_iterator]
+    while {[$ports has_next]} {
+        set port [$ports next]
+        if {[$port is_pwr_gnd]} continue
+        set name [$port name]
+        set range [expr {[regexp {(\[\d+:\d+\])$} [$port bus_name] -> bits] ? "$bits " : ""}]
+        lappend declarations "  [get_property $port direction] $range$name;"
+        lappend names $name
+    }
+    $ports finish
+    set file [open $path w]
+    puts $file "module ${top}_top ([join $names {, }]);"
+    puts $file [join $declarations \n]
+    puts $file "  $top u_block ([join [lmap name $names { string cat .$name ( $name ) }] {, }]);"
+    puts $file "endmodule"
+    close $file
 }
 
 proc save_stage {name} {

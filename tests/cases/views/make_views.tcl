@@ -1,8 +1,8 @@
 # ---------------------------------------------------------------------------
 # make_views.tcl : layout and hand-off views of the view-check case
 # ---------------------------------------------------------------------------
-# Run by make_views.py from the project root, with FLOW_BUILD at the case folder and CASE_STEP naming
-# the session: layout, sdc, slow or fast.
+# Run by make_views.py from the project root, with FLOW_BUILD at the case folder and CASE_STEP=layout.
+# The other views come from the flow's own view stages.
 source flow/scripts/util.tcl
 set step $::env(CASE_STEP)
 set views $build_dir/clean
@@ -41,21 +41,7 @@ if {$step eq "layout"} {
     detailed_placement
     write_db $build_dir/mini.odb
     file mkdir $views
-    write_abstract_lef -bloat_occupied_layers $views/mini.lef
+    write_abstract_lef -bloat_occupied_layers $build_dir/mini_shapes.lef
     exit
 }
 
-# ===========================================================================
-# Hand-off SDC and timing models
-# ===========================================================================
-if {$step eq "sdc"} {
-    open_stage $build_dir/mini.odb
-    set ::clock_tree_built 1
-    read_sdc $build_dir/mini.sdc
-    write_sdc -no_timestamp $views/mini_func.sdc
-    exit
-}
-
-open_stage $build_dir/mini.odb [list $step]
-read_sdc $build_dir/mini_model.sdc
-write_timing_model -scene $step -library_name mini_$step -cell_name mini $views/mini_$step.lib
