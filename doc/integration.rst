@@ -15,10 +15,11 @@ input and hands corrected words to a payload checker on the stream output.
 Its functions, registers and pin protocols are given in the Willet-FEC
 Interface, and its codes and budgets in the Willet-FEC Specification.
 
-The figures below come from run R16, the run of record (run record R16,
-one ``make signoff`` from a clean checkout, its project checks and its
-sign-off run), unless a table names another source. Every figure carries
-its run.
+The figures below come from run R16, the run of record of release 1.0
+(run record R16, one ``make signoff`` from a clean checkout, its project
+checks and its sign-off run), or from run R17, the same for release 1.1,
+which rebuilt R16's layout unchanged and replaced the hand-off views of
+section 12. Every table names its run.
 
 Outline and orientation
 =======================
@@ -94,7 +95,7 @@ pin centres in the block's frame.
 
 The abstract LEF holds exactly these pins; ``make check-views`` compares
 name, direction, layer, rectangle, edge and order of all 245 signal pins
-with the final layout and found no difference on R16's views. The supply
+with the final layout and found no difference on R17's views. The supply
 pins ``VDD`` and ``VSS`` are the M7 straps of section 6.
 
 Placement next to the pins
@@ -139,13 +140,18 @@ Routing over the block
 ======================
 
 The block uses every layer of the product's stack (M1 to M7), so no
-routing of the chip may cross it. The abstract LEF of R16 obstructs M1 to
-M7 over 0 to 343.440 um by 0 to 266.504 um, the extent of the block's own
-shapes, which leaves a strip 2.160 um wide along the east edge and 1.336 um
-wide along the north edge inside the outline without obstruction. The chip must
-place routing blockages on M1 to M7 over the whole outline, so that its
-router does not use those strips, and must reach the pins only from outside
-the outline.
+routing of the chip may cross it. The abstract LEF (``willet_fec.lef``)
+obstructs every routing layer, M1 to M7, and every cut layer, V0 to V6,
+over the whole outline (0 to 345.600 um by 0 to 267.840 um), except a
+keep-out one track pitch wide around each pin shape of that layer (and,
+for a cut layer, of the metals on either side). A chip router therefore
+reaches a signal pin only from outside the outline, along the pin's own
+track. On M7 the keep-outs are the supply straps of section 6 with 0.064 um
+on each side. ``make check-views`` (``scripts/check_abstract.py``) finds
+no point of the outline open on any of M1 to M7 farther than one pitch
+from a pin shape, and no obstruction over a pin (R17: M1, M2, M3 and M6
+fully obstructed; 0.0034% of the outline open on M4 and 0.0043% on M5, the
+pin keep-outs; 3.254% on M7, the straps and their keep-outs).
 
 Power
 =====
@@ -327,16 +333,18 @@ input is timed behind a ``BUFx2_ASAP7_75t_R``, every output into 4 fF, with
 Reference arrivals
 ------------------
 
-The hand-off SDC of each mode names the register nearest the mean arrival
-as ``-reference_pin`` of every budget. The Liberty model has no such pin, so
-a chip timed with the model moves each budget to the block's clock pin: it
-adds the reference register's clock arrival of Table 8 to an input delay and
-subtracts it from an output delay, late for ``-max`` and early for ``-min``.
-The shift SDC names the same two reference registers.
+Each budget counts from the register nearest the mean arrival of its
+clock at the corner being timed, as sign-off times one corner at a time;
+at SS and FF that is not the same register. The hand-off SDC of each mode
+and corner (``willet_fec_MODE_CORNER.sdc``) therefore names that corner's
+register as ``-reference_pin`` of every budget. The shift SDC of a corner
+names the same two registers as the func SDC of that corner. Table 8 gives
+the registers and their clock arrivals, counted from the clock source at
+the block's pin behind the specification's ``BUFx2_ASAP7_75t_R``.
 
-.. list-table:: Table 8. Clock arrival at the reference registers, from the clock pin (R16, ``make check-views``)
+.. list-table:: Table 8. Reference registers and their clock arrival (R17, ``make check-views``)
    :header-rows: 1
-   :widths: 16 12 24 24 24
+   :widths: 14 10 40 18 18
 
    * - Clock
      - Corner
@@ -345,24 +353,29 @@ The shift SDC names the same two reference registers.
      - Early
    * - ``clk``
      - slow
-     - ``u_iteration_engine.u_row_decoder.row_stage2[62]$_DFF_P_``
-     - 518.8 ps
-     - 448.3 ps
+     - ``u_chien_forney.head_even[2][2]$_DFF_P_``
+     - 520.6 ps
+     - 446.5 ps
    * - ``clk``
      - fast
-     - ``u_iteration_engine.u_row_decoder.row_stage2[62]$_DFF_P_``
-     - 296.4 ps
-     - 257.6 ps
+     - ``u_chien_forney.locator[25][6]$_DFF_P_``
+     - 297.0 ps
+     - 256.9 ps
    * - ``reg_clk``
      - slow
-     - ``u_register_port.reg_rdata[17]$_SDFF_PN0_``
-     - 171.8 ps
-     - 140.2 ps
+     - ``u_register_port.reg_rdata[24]$_SDFF_PN0_``
+     - 171.4 ps
+     - 139.9 ps
    * - ``reg_clk``
      - fast
-     - ``u_register_port.reg_rdata[17]$_SDFF_PN0_``
-     - 94.4 ps
-     - 78.5 ps
+     - ``u_register_port.held_data[26]$_DFF_P_``
+     - 94.7 ps
+     - 78.8 ps
+
+A chip that times the block with the Liberty models needs none of these:
+it times its own registers against the models' arcs (section 12). The
+check of section 12 uses them to rebuild the block's own environment
+around one instance of the model.
 
 Resets and the register port
 ============================
@@ -454,84 +467,264 @@ Hand-off views
 ==============
 
 ``make views`` writes the views of Table 11 from the final routed database
-(``6_final.odb``) into the build folder; ``make gds`` writes the GDS.
+(``6_final.odb``) into the build folder; ``make gds`` writes the GDS. Every
+session that writes a view of one corner loads that corner alone.
 
 .. list-table:: Table 11. Hand-off views
    :header-rows: 1
-   :widths: 32 68
+   :widths: 36 64
 
    * - File
      - Content
    * - ``willet_fec.lef``
-     - Abstract: outline, pins as in Table 2, supply straps, obstructions on
-       M1 to M7
-   * - ``willet_fec_slow.lib``, ``willet_fec_fast.lib``
-     - Timing model of mode func, one corner each (SS 0.63 V 100 C and FF),
-       each written in a session holding that corner alone
+     - Abstract: outline, signal pins as in Table 2, supply pins ``VDD``
+       and ``VSS`` (the M7 straps), obstructions on M1 to M7 and V0 to V6
+       over the whole outline except the pins' keep-outs (section 5)
+   * - ``willet_fec_MODE_CORNER_early.lib``, ``willet_fec_MODE_CORNER_late.lib``
+       for MODE ``func`` and ``shift`` and CORNER ``slow`` (SS, 0.63 V,
+       100 C) and ``fast`` (FF, 0.77 V, 0 C)
+     - Timing models, one pair for each mode and corner: the early model
+       holds the early clock-to-output and transition of each output, the
+       late model the late ones; both hold the setup and hold constraint
+       of each input and the capacitance of each input pin (the least in the
+       early model, the greatest in the late one); ``VDD`` and ``VSS`` are
+       ``pg_pin`` of type ``primary_power`` and ``primary_ground``, and every
+       signal pin names them as its related power and ground pins
+   * - ``willet_fec_MODE_CORNER.sdc``
+     - The block's sign-off constraints of each mode at each corner, with
+       the budgets resolved to that corner's reference registers (Table 8)
+       and the derates written with their types (``-cell_delay
+       -net_delay``), once each
    * - ``willet_fec.v``
      - Final netlist without taps, fill and decaps
    * - ``willet_fec_pg.v``
      - Final netlist with supply pins and every cell, for LVS
    * - ``willet_fec_slow.spef``, ``willet_fec_fast.spef``
      - Parasitics of each corner. The kit has one set of extraction rules,
-       so both files hold the same extraction, which the flow reads for both
-       corners.
-   * - ``willet_fec_func.sdc``, ``willet_fec_shift.sdc``
-     - The block's sign-off constraints of each mode, with the budgets
-       resolved to their reference registers. ``write_sdc`` writes the 5%
-       derates without their ``-cell_delay -net_delay``, so a tool that reads
-       these files also derates the library setup and hold times.
+       so both files hold the same extraction, which sign-off also reads
    * - ``6_final.gds``
      - Layout, M1 to M7
 
-A chip timed with the models must load, at the same corner: the seven-layer
-technology LEF and the ASAP7 cell LEFs and Liberty that drive the pins, the
-abstract LEF, and the model. It applies the budgets moved to the clock pin as
-in section 8.2 and leaves the model out of its derates, because the model's
-arcs are taken without the block's derates and are not to be scaled again.
-Flat timing of the chip instead reads ``willet_fec.v`` with each corner's
-SPEF (``read_spef -path`` for each instance) and the block's SDC, and needs
-the Liberty of the SRAM macros ``fakeram7_256x256`` and ``fakeram_256x128``.
-LVS of the chip reads ``willet_fec_pg.v``.
+Timing models
+-------------
 
-The models were written from SDCs without any ``set_driving_cell``, because
-the model maker counts a port's driver into each arc of that port and the
-chip counts its own driver again. Two limits of the models remain, and the
-chip must allow for them:
+The models are measured, not characterized by a model maker
+(``flow/scripts/6_model.tcl`` and ``write_model.py``). For each mode and
+corner the routed block is timed with its SPEF and its sign-off SDC, with
+the 5% derates on cells and nets and 10% on the SRAMs, and without clock
+uncertainty, which the chip's own SDC carries. That gives, at each input,
+the latest and earliest arrival the block accepts (worst clocked path of a
+rising and of a falling transition), and at each output the late and early
+arrival and transition at loads of 1, 2, 4, 8, 16, 32 and 64 fF. Each
+constraint and delay then counts from the clock pin's arrival as a chip
+timer computes it: the model's clock pin is a lumped capacitance, while the
+block's ``clk`` net runs about 150 um from the pin to its first buffers, so
+behind the specification's driver the block's own clock arrives later
+(late) and earlier (early) than into the lumped load. A second session, a
+chip of one instance holding the models' pins and capacitances, measures
+that arrival and the arrival at each input pin, and the models take the
+difference in.
 
-* The model maker sets the SDC's derates aside, so the models are optimistic
-  against the block's sign-off timing by the amounts of Table 12.
-* Each output has one clock-to-output arc, the late one. A chip reads output
-  hold from it, which is optimistic by up to the gap of Table 12.
+The models are therefore exact for a chip that drives the pins as the
+specification does (``BUFx2_ASAP7_75t_R`` on every input, 4 fF on every
+output). The constraints of an input do not depend on its transition (one
+value a rising and a falling edge), and the correction at the clock pin is
+that of the specification's driver; the outputs follow the load. Section
+12.5 gives what another driver does.
 
-The models also list ``VDD`` and ``VSS`` as plain inputs with no arcs, not
-as supply pins, so a chip netlist connects them to its supply nets.
+Not in the models: paths bounded by ``set_max_delay`` alone, which the
+chip's SDC bounds itself (Table 13): ``rst_n`` and ``reg_rst_n`` into
+their synchronizers, and in shift ``scan_enable`` into the ``reg_clk``
+flops. ``scan_enable`` has no arc in the func models, which hold it at 0,
+as the chip must (``set_case_analysis 0`` in the func SDC).
 
-.. list-table:: Table 12. Models against the routed block (R16, ``make check-views``)
+Reading the models
+------------------
+
+A chip times the block with the models as follows, at each corner and in
+each mode, and the check below times them exactly so:
+
+1. Read the cells' Liberty of the corner, then
+   ``read_liberty -min willet_fec_MODE_CORNER_early.lib`` and
+   ``read_liberty -max willet_fec_MODE_CORNER_late.lib``: the early model
+   gives early arrivals and hold, the late model late arrivals and setup.
+2. Read the technology LEF, the cell LEFs and ``willet_fec.lef``.
+3. Leave the model out of the chip's derates, whose arcs hold the block's
+   own:
+   ``set_timing_derate -early -cell_delay 1.0 [get_lib_cells willet_fec_*/willet_fec]``
+   and the same with ``-late``. The chip's derates act on its own cells and
+   nets, and on the delay of its driver into the block's pins; none acts on
+   the models' setup and hold constraints (no ``-cell_check`` derate).
+4. Give the chip's clock uncertainty in its own SDC; the models hold none.
+5. Bound the paths of Table 13 in the chip's SDC.
+
+Flat timing of the chip instead reads ``willet_fec.v`` with the SPEF of the
+corner (``read_spef -path`` for each instance), the hand-off SDC of the
+mode and corner and the Liberty of the SRAM macros ``fakeram7_256x256`` and
+``fakeram_256x128``. LVS of the chip reads ``willet_fec_pg.v``.
+
+The view check
+--------------
+
+``make check-views`` reads the views back as the chip would:
+
+* the abstract's pins against the layout, exactly (section 3), and its
+  obstructions against the outline (section 5);
+* each hand-off SDC over the routed netlist with its SPEF at its corner,
+  against the sign-off SDC in the same way: the worst setup and hold slack
+  and the slack of every port and arc must agree within 0.01 ps, and the
+  file may name no path of the machine that wrote it;
+* each pair of models in a chip of one instance read as above, with the
+  hand-off SDC's budgets moved from their reference register to the
+  clock pin (Table 8's late arrival added to a ``-max`` input delay and
+  taken from a ``-max`` output delay, the early one for ``-min``), against
+  the routed block with its SPEF and sign-off SDC, port by port and arc by
+  arc (setup and hold of a rising and a falling transition): a model
+  slack more than 1 ps above the block's (optimistic) or more than 15 ps
+  below it (pessimistic) fails.
+
+``make check-views-planted`` plants one fault at a time in copies of the
+block's views, and each run fails: a pin moved two tracks, one input's
+setup constraint 10 ps smaller in the late model, the early model's
+outputs replaced by the late ones (a late-only model), a 1 um gap across
+the M3 obstruction, and the func SDC without its derates. ``make
+checks-selftest`` does the same on a seven-cell block whose views the same
+stages write.
+
+.. list-table:: Table 12. Models against sign-off: the model's slack less the block's, worst of each kind over all ports and arcs (R17, ``make check-views``)
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 20 20 15 15 15 15
 
-   * - Item
-     - slow
-     - fast
-   * - Model against the block without derates, worst difference
-     - inputs 10.3 ps (``scan_in[15]``), outputs 13.8 ps (``reg_ack``)
-     - inputs 8.0 ps (``in_data[50]``), outputs 4.5 ps (``reg_ack``)
-   * - Optimism against sign-off, input setup
-     - 37.7 ps (``out_ready``)
-     - 29.5 ps (``out_ready``)
-   * - Optimism against sign-off, input hold
-     - 40.2 ps (``in_data[62]``)
-     - 16.3 ps (``scan_in[11]``)
-   * - Optimism against sign-off, clock-to-output
-     - 53.6 ps early (``scan_out[14]``)
-     - 22.0 ps early (``scan_out[10]``)
-   * - Early clock-to-output below the late one, at most
-     - 146.0 ps (``scan_out[10]``)
-     - 80.4 ps (``scan_out[10]``)
+   * - Arc
+     - Side
+     - func slow
+     - func fast
+     - shift slow
+     - shift fast
+   * - Input setup
+     - most optimism
+     - +0.000 ps (``in_data[0]``)
+     - +0.000 ps (``in_data[1]``)
+     - +0.002 ps (``in_data[58]``)
+     - +0.002 ps (``in_data[47]``)
+   * - Input setup
+     - most pessimism
+     - -0.001 ps (``reg_addr[1]``)
+     - -0.001 ps (``reg_addr[1]``)
+     - -0.001 ps (``in_data[57]``)
+     - -0.001 ps (``in_data[3]``)
+   * - Input hold
+     - most optimism
+     - +0.000 ps (``in_data[4]``)
+     - +0.000 ps (``reg_addr[0]``)
+     - +0.000 ps (``in_data[4]``)
+     - +0.000 ps (``reg_addr[0]``)
+   * - Input hold
+     - most pessimism
+     - -0.000 ps (``reg_addr[0]``)
+     - -0.000 ps (``in_data[33]``)
+     - -0.000 ps (``reg_addr[0]``)
+     - -0.000 ps (``in_data[33]``)
+   * - Output setup
+     - most optimism
+     - +0.000 ps (``out_data[5]``)
+     - +0.001 ps (``reg_rdata[1]``)
+     - +0.001 ps (``in_ready``)
+     - +0.001 ps (``reg_rdata[1]``)
+   * - Output setup
+     - most pessimism
+     - -0.001 ps (``reg_rdata[6]``)
+     - -0.000 ps (``out_data[21]``)
+     - -0.001 ps (``out_start``)
+     - -0.001 ps (``in_ready``)
+   * - Output hold
+     - most optimism
+     - +0.000 ps (``out_data[4]``)
+     - +0.000 ps (``in_ready``)
+     - +0.000 ps (``out_data[4]``)
+     - +0.000 ps (``in_ready``)
+   * - Output hold
+     - most pessimism
+     - -0.000 ps (``scan_out[12]``)
+     - -0.000 ps (``out_data[4]``)
+     - -0.000 ps (``scan_out[12]``)
+     - -0.000 ps (``out_data[4]``)
 
-``make check-views`` reads the views back as the chip would. It compares the
-abstract's pins with the layout exactly, and times each model in a chip of
-one instance with the hand-off SDC's budgets against the routed block with
-its SPEF and sign-off SDC, port by port, within 20 ps for setup and hold at
-the inputs and 40 ps for the clock-to-output.
+Each mode and corner compares 960 arcs (964 in shift, where
+``scan_enable`` is timed), and each hand-off SDC gives sign-off's own worst
+slack: setup +10.446 ps and hold +5.143 ps at func slow, +310.935 ps and
++1.138 ps at func fast, +4,614.711 ps and +5.143 ps at shift slow,
++5,142.887 ps and +1.138 ps at shift fast, the figures of the sign-off run.
+
+Paths the models leave out
+--------------------------
+
+Table 13 gives the block's slack on the paths that only ``set_max_delay``
+bounds, timed with the sign-off SDC (``bounded`` rows of the check's
+tables). The chip bounds them in its own SDC.
+
+.. list-table:: Table 13. Paths that only ``set_max_delay`` bounds: the block's slack behind the specification's driver (R17, ``make check-views``)
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Pin
+     - Bound
+     - func, slow / fast
+     - shift, slow / fast
+     - Hold
+   * - ``rst_n``
+     - one ``clk`` period from the pin
+     - 531.3 / 783.9 ps
+     - 9,420.3 / 9,672.9 ps
+     - none
+   * - ``reg_rst_n``
+     - one ``reg_clk`` period from the pin
+     - 9,761.7 / 9,872.0 ps
+     - 9,761.7 / 9,872.0 ps
+     - none
+   * - ``scan_enable``
+     - one ``clk`` period, into ``reg_clk`` flops
+     - held at 0
+     - 4,614.7 / 5,142.9 ps
+     - none
+
+Another driver
+--------------
+
+The models are exact for the specification's driver and load, which is
+what the check times. ``tests/cases/views/probe_driver.sh`` runs the same
+comparison with another cell driving every input and clock pin, in the
+sign-off SDC and the hand-off SDC alike. With ``BUFx12f_ASAP7_75t_R`` in
+func (R17's views, 960 arcs at each corner) the models differ from the
+block as Table 14 gives: the model's slack less the block's, so that above
+zero is optimism.
+
+.. list-table:: Table 14. Models against the block with ``BUFx12f_ASAP7_75t_R`` driving every pin: most optimistic and most pessimistic difference (probe on R17's views)
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Arc
+     - func slow
+     - func fast
+   * - Input setup
+     - +9.2 ps (``in_data[7]``, fall) to +5.4 ps (``reg_req``, rise)
+     - +2.1 ps (``scan_in[15]``, fall) to -2.6 ps (``scan_in[5]``, rise)
+   * - Input hold
+     - -6.7 ps (``scan_in[14]``, rise) to -10.8 ps (``in_data[7]``, fall)
+     - +2.9 ps (``scan_in[14]``, rise) to -2.7 ps (``scan_in[15]``, fall)
+   * - Output setup
+     - -8.3 ps (``scan_out[9]``, fall) to -11.5 ps (``out_data[58]``, rise)
+     - +2.4 ps (``scan_out[1]``, rise) to -3.1 ps (``reg_ack``, fall)
+   * - Output hold
+     - +10.2 ps (``scan_out[12]``, rise) to +7.7 ps (``reg_rdata[14]``, rise)
+     - +2.6 ps (``reg_ack``, rise) to -1.8 ps (``scan_out[9]``, rise)
+
+At the slow corner the pattern (input setup and output hold optimistic,
+input hold and output setup pessimistic, each by 5 to 12 ps) is that of the
+clock pin arriving
+later in the chip's view than in the block: the block's ``clk`` net is
+resistive, the difference between its arrival and a lumped load's depends
+on the driver, and the models take it in for ``BUFx2_ASAP7_75t_R`` alone. A chip
+that drives ``clk`` with a stronger cell should allow about 10 ps on input
+setup and output hold at the slow corner and 3 ps at the fast corner, or
+time the block flat.

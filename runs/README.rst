@@ -193,3 +193,14 @@ compared with it.
      - 0
      - 0 router violations; sign-off routing, drc and lvs pass
      - 154,434 cells; 70 cells swapped; 22,725 um2 of logic cells
+   * - R17
+     - 59d42af (hand-off views 1.1), one ``make signoff`` from a clean
+       checkout, 9,205 s; then ``signoff run --release`` on its build
+     - whole sign-off run: ``SIGNOFF PASS``; figures equal R16's
+       (``record`` passes); every model arc within 0.002 ps of sign-off
+     - as R16 (the final DEF equals R16's)
+     - 0.00
+     - +1.1 sign-off (FF)
+     - 0
+     - 0 router violations; sign-off routing, drc and lvs pass
+     - as R16

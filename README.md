@@ -8,23 +8,55 @@ clock of 900 MHz at the SS corner (0.63 V, 100 C).
 
 ![routed layout](doc/images/routed.png)
 
-The routed design of run R16 (commit 5fd820c): the two bank clusters of
+The routed design of run R16 (commit 5fd820c), which run R17 rebuilt
+unchanged: the two bank clusters of
 four SRAMs at the north-west and north-east, their inner columns facing the
 die centre, the delay-line pair between them at the north edge, the logic
 below. Wires are coloured by layer; supply nets are hidden.
 
 ## Status
 
-**Signed off: `SIGNOFF PASS`** from run R16 (record
-`runs/R16-signoff-pass.rst`), one `make signoff` from a clean checkout of
-commit 5fd820c with an empty build folder, in 132 minutes. Every
-figure in Table 1 comes from that run unless a row names another source.
-**Release 1.0: commit 5fd820c**, the commit of R16's `make signoff`.
-`signoff run signoff/willet_fec.toml --release` on R16's build afterwards
-also ends `SIGNOFF PASS` (29 passed, in 2,381 s; `record` compares its
-figures with `runs/signoff.csv` and passes), as the record of R16 gives.
+**Signed off: `SIGNOFF PASS`** from run R17 (record
+`runs/R17-views-1-1.rst`), one `make signoff` from a clean checkout of
+commit 59d42af with an empty build folder, in 153 minutes. It rebuilt
+R16's layout unchanged (the final DEF equals R16's line for line), and its
+sign-off run passes `record` against R16's `runs/signoff.csv`; 86 of the 88
+figures of its sign-off report equal R16's, the others being the RTL
+simulation time and the mutant score (93.3% against 90% on the same draw).
+`signoff run signoff/willet_fec.toml --release` on R17's build ends
+`SIGNOFF PASS` (29 passed, in 2,067 s). Every figure in Table 1
+comes from R16 and holds for R17 unless a row names another source.
 
-The way there, in the runs of this flow (records in `runs/`):
+**Release 1.1: commit 59d42af** (run R17). It changes only the hand-off
+views and their check; the RTL, the flow up to the final database and the
+sign-off configuration are those of release 1.0:
+
+- Timing models for each mode (`func`, `shift`) at each corner (slow,
+  fast), an early and a late library each, read with `read_liberty -min`
+  and `-max`, measured on the routed block with its SPEF and sign-off SDC
+  (5% derates, 10% on the SRAMs, no clock uncertainty): early and late
+  clock-to-output at seven loads on every output, setup and hold on every
+  input, supply pins `VDD` and `VSS` as `pg_pin`. They replace
+  `write_timing_model`, whose models were up to 53.6 ps optimistic and had
+  only the late clock-to-output arc.
+- The abstract obstructs M1 to M7 and V0 to V6 over the whole outline,
+  except one track pitch around each pin shape.
+- An SDC for each mode at each corner, since sign-off names a different
+  reference register at SS and FF, with the derates' `-cell_delay
+  -net_delay` written out and each SRAM derate once.
+- `make check-views` times each pair of models in a chip of one instance
+  against the routed block with the sign-off SDC, port by port and arc by
+  arc, both modes, both corners (limits: 1 ps optimistic, 15 ps
+  pessimistic), each hand-off SDC against the sign-off SDC (within
+  0.01 ps), and the obstructions against the outline. On R17 every arc
+  agrees within 0.002 ps and every SDC gives sign-off's own worst
+  slack. `make check-views-planted` sees it fail on a planted optimistic
+  arc, a late-only model, a gap in the abstract, an SDC without derates
+  and a moved pin.
+
+**Release 1.0: commit 5fd820c** (tag `v1.0`, run R16, record
+`runs/R16-signoff-pass.rst`) stays buildable from its commit. The way
+there, in the runs of this flow (records in `runs/`):
 
 - R14, the first whole `make signoff` from a clean checkout (commit
   dbf615e), ended `SIGNOFF OPEN` with setup at func SS (-8.7 ps on 2
@@ -81,6 +113,7 @@ Table 1. Targets against measured results (run R16 unless named).
 | Power | reported | 119.5 mW at TT on the workload run (macros 72.0 mW, clock 10.5 mW, leakage 1.5 mW) | R16 |
 | Line and branch coverage | 90% | 99.85% lines, 99.10% branches | R16 sign-off |
 | Mutants | 85% of 30 and 70% of 20 | 90% (27 of 30, 3 proved equivalent by the check) and 95% (19 of 20, 1 proved equivalent, 1 set aside by rule); survivors below | R16 sign-off |
+| Hand-off views against sign-off (models in a chip of one instance, SDCs over the routed netlist) | no arc over 1 ps optimistic or 15 ps pessimistic, both modes, slow and fast; each SDC gives sign-off's slack | every arc within +0.002 / -0.001 ps (960 arcs a mode and corner, 964 in shift); each SDC gives sign-off's worst setup and hold and every port's slack to 0.001 ps; obstructions leave nothing open away from a pin | R17 |
 
 The requirement's estimate of about 50,000 cells was low by a factor of
 2.5; the locked cell ceiling is now twice the corrected estimate of 124,000
@@ -101,19 +134,21 @@ to fail on a planted bad input in `make checks-selftest`; the scan shift
 simulation on the final netlist, seen to fail on a cut chain in `make
 scan-shift-cut`; the floorplan and scan target check; the clock report
 (`make clock-report`); the view check (`make check-views`), which compares
-the abstract's pins with the layout and each corner's timing model with the
-routed block, seen to fail on planted faults in `make checks-selftest` and
-`make check-views-planted`; and the utilization, SLVT and grid track figures
-that the flow stages print. All passed on the final views of R16.
+the abstract's pins and obstructions with the layout, each hand-off SDC with
+the sign-off SDC, and each mode and corner's pair of timing models, in a
+chip of one instance, with the routed block, seen to fail on planted faults
+in `make checks-selftest` and `make check-views-planted`; and the
+utilization, SLVT and grid track figures that the flow stages print. All
+passed on the final views of R17.
 
 ## Open items
 
-- CI: 14.8 minutes on a clean clone of commit dbf615e on the machine of
-  run R14 (Table 2), inside the aim of 20 to 25 minutes; 29.8 minutes on
-  the slower machine before it.
-- `make signoff` from a clean checkout has run to its end three times:
-  R14 (`SIGNOFF OPEN`), R15 (`SIGNOFF FAIL`) and R16 (`SIGNOFF PASS`,
-  release 1.0).
+- CI: 19.1 minutes on a clean clone of commit 59d42af with an empty HOME,
+  beside run R17's flow (Table 2), inside the aim of 20 to 25 minutes;
+  14.8 minutes on commit dbf615e beside one thread of R14.
+- `make signoff` from a clean checkout has run to its end four times:
+  R14 (`SIGNOFF OPEN`), R15 (`SIGNOFF FAIL`), R16 (`SIGNOFF PASS`,
+  release 1.0) and R17 (`SIGNOFF PASS`, release 1.1).
 - Mutant survivors of R16's draw, which `signoff` proved equivalent: the
   iteration engine's group select inverted while idle (`start` loads 0
   anyway); the drain's gap counter reset stuck at 1 (the counter saturates
@@ -126,17 +161,22 @@ that the flow stages print. All passed on the final views of R16.
   never reads).
 - The `clean_after_fail` case in the four-state run takes 156 s, so the
   default four-state case is `clean`.
-- Hand-off views (Willet-FEC Integration, on R16's figures): the timing
-  models come from OpenROAD's `write_timing_model`, which sets the SDC's
-  derates aside. Against the block's sign-off timing they are optimistic
-  by up to 37.7 ps (input setup), 40.2 ps (input hold) and 53.6 ps
-  (clock-to-output) at SS, and each output has only its late
-  clock-to-output arc (146.0 ps above the early one at SS). The abstract's
-  obstructions stop 2.16 um short of the east edge and 1.34 um short of
-  the north edge. `write_sdc` drops the derates' `-cell_delay -net_delay`.
-  The block's IR drop (2.58% on VSS) leaves 0.42% of the 3% for the chip
-  grid, too little to use. The integration notes say what the chip must do
-  about each.
+- Hand-off views (Willet-FEC Integration, section 12): the timing models
+  match sign-off only at the specification's driver (`BUFx2_ASAP7_75t_R`)
+  and load (4 fF). An input's setup and hold do not follow its transition (one
+  value for a rising and one for a falling edge), and the models' arcs take
+  in the difference between the block's resistive `clk` net (about 150 um
+  to its first buffers) and the lumped pin capacitance that a chip timer
+  sees, for the specification's driver; with `BUFx12f_ASAP7_75t_R` on
+  every pin they are up to 10.2 ps optimistic and 11.5 ps pessimistic at func
+  slow, and within 3.1 ps at func fast (probe
+  `tests/cases/views/probe_driver.sh`, section 12.5). The paths that only
+  `set_max_delay` bounds (the two resets, and `scan_enable` into the
+  `reg_clk` flops in shift) have no arc; the chip bounds them itself
+  (Table 13 there).
+- The block's IR drop (2.58% on VSS at R16) leaves 0.42% of the 3% for the
+  chip grid, too little to use; the integration notes say what the chip
+  must do about it.
 - Clock pin slew passes with 0.9 ps to spare (59.07 ps at TT against
   60 ps), and hold at FF with 1.1 ps (an input, `in_data[34]`); a change
   to the tree or to the port budgets has little room.
@@ -201,6 +241,7 @@ Table 2. Times of the CI lanes.
 | Whole `.ci/run` on a clean clone of commit d8257ce at the defaults: RTL lane, flow lane through placement, placed checks side by side | 5, 10, 3 | 19.2 min, 23.5 min, 6.4 min (29.9 min) |
 | Whole `.ci/run` on a clean clone of commit a1c10c7 at the defaults, beside run R13's synthesis and placement (14 threads) | 5, 10, 3 | 20.3 min, 23.4 min, 6.4 min (29.8 min) |
 | Whole `.ci/run` on a clean clone of commit dbf615e at the defaults, on the machine of run R14, beside R14's global-route repair (one thread) | 5, 10, 3 | 13.2 min, 11.6 min, 3.2 min (14.8 min) |
+| Whole `.ci/run` on a clean clone of commit 59d42af at the defaults, empty HOME, beside run R17's synthesis to global route (14 threads) | 5, 10, 3 | 15.7 min, 15.4 min, 3.7 min (19.1 min) |
 
 Synthesis runs on one core whatever the setting. A clean-clone run of
 `.ci/run` (commit e71c6d4) with an empty HOME, `CI_FLOW_THREADS=6` and
@@ -216,9 +257,9 @@ exceeds 80 ps, slew, load and setup repair on the routed estimate and hold
 repair on that estimate frozen in SPEF, at SS, TT and FF, every edit routed
 incrementally, and the guides that the detailed router follows), `route`
 (detailed route), `final`,
-`gds`, `report` and `views` (abstract LEF, a timing model and a SPEF for
-each corner, an SDC for each mode, the netlist with and without supply
-pins). `make eco` repairs the routed database from its extracted wires by
+`gds`, `report` and `views` (abstract LEF; an early and a late timing model
+and an SDC for each mode and corner; a SPEF for each corner; the netlist
+with and without supply pins). `make eco` repairs the routed database from its extracted wires by
 swapping cells on the paths inside a 10 ps setup margin, and the drivers of
 pins over 95% of the slew limit, to a faster threshold voltage of the same
 cell; the flavours of a cell share their footprint and pins, so no wire
@@ -227,7 +268,8 @@ final views come from this stage (`make final FINAL_FROM=5_drt` takes them
 from the detailed route instead).
 `make signoff` builds everything to GDS and the views, runs the project
 checks on the final layout (`check-gds`, `scan-shift`, `clock-report`,
-`check-views`, `four-state`, `check-floorplan`) and then the whole
+`check-views`, `check-views-planted`, `four-state`, `check-floorplan`) and
+then the whole
 `signoff` run. Other targets: `make kit` (seven-layer stack), `make synth`,
 `make floorplan`, `make coverage`.
 
