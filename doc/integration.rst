@@ -520,15 +520,16 @@ constraint and delay then counts from the clock pin's arrival as a chip
 timer computes it: the model's clock pin is a lumped capacitance, while the
 block's ``clk`` net runs about 150 um from the pin to its first buffers, so
 behind the specification's driver the block's own clock arrives later
-(late) and earlier (early) than into the lumped load. A second session, a
+(late, by 16 ps at SS) and earlier (early, by 7 ps) than a timer computes
+into the lumped load (measured on R16's database). A second session, a
 chip of one instance holding the models' pins and capacitances, measures
 that arrival and the arrival at each input pin, and the models take the
 difference in.
 
-The models are therefore exact for a chip that drives the pins as the
-specification does (``BUFx2_ASAP7_75t_R`` on every input, 4 fF on every
+The models therefore match sign-off (within 0.002 ps on R17) for a chip
+that drives the pins as the specification does (``BUFx2_ASAP7_75t_R`` on every input, 4 fF on every
 output). The constraints of an input do not depend on its transition (one
-value a rising and a falling edge), and the correction at the clock pin is
+value for a rising and one for a falling edge), and the correction at the clock pin is
 that of the specification's driver; the outputs follow the load. Section
 12.5 gives what another driver does.
 
