@@ -143,9 +143,9 @@ passed on the final views of R17.
 
 ## Open items
 
-- CI: 19.1 minutes on a clean clone of commit 59d42af with an empty HOME,
-  beside run R17's flow (Table 2), inside the aim of 20 to 25 minutes;
-  14.8 minutes on commit dbf615e beside one thread of R14.
+- CI: 13.8 minutes on a clean clone of commit 052640d with an empty HOME
+  on an otherwise idle machine, 19.1 minutes on commit 59d42af beside run
+  R17's flow (Table 2), inside the aim of 20 to 25 minutes.
 - `make signoff` from a clean checkout has run to its end four times:
   R14 (`SIGNOFF OPEN`), R15 (`SIGNOFF FAIL`), R16 (`SIGNOFF PASS`,
   release 1.0) and R17 (`SIGNOFF PASS`, release 1.1).
@@ -242,6 +242,7 @@ Table 2. Times of the CI lanes.
 | Whole `.ci/run` on a clean clone of commit a1c10c7 at the defaults, beside run R13's synthesis and placement (14 threads) | 5, 10, 3 | 20.3 min, 23.4 min, 6.4 min (29.8 min) |
 | Whole `.ci/run` on a clean clone of commit dbf615e at the defaults, on the machine of run R14, beside R14's global-route repair (one thread) | 5, 10, 3 | 13.2 min, 11.6 min, 3.2 min (14.8 min) |
 | Whole `.ci/run` on a clean clone of commit 59d42af at the defaults, empty HOME, beside run R17's synthesis to global route (14 threads) | 5, 10, 3 | 15.7 min, 15.4 min, 3.7 min (19.1 min) |
+| Whole `.ci/run` on a clean clone of commit 052640d at the defaults, empty HOME, machine otherwise idle | 5, 10, 3 | 12.8 min, 10.8 min, 3.0 min (13.8 min) |
 
 Synthesis runs on one core whatever the setting. A clean-clone run of
 `.ci/run` (commit e71c6d4) with an empty HOME, `CI_FLOW_THREADS=6` and
