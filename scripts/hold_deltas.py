@@ -5,6 +5,7 @@
 import argparse
 import math
 import sys
+from collections import defaultdict
 
 KINDS = ("functional", "scan", "sram_in", "sram_out", "port_in", "port_out", "gate")
 SIGNOFF_CORNERS = {"slow": "SS", "typ": "TT", "fast": "FF"}
@@ -185,8 +186,10 @@ def main():
                 "route<10", "route<20", "extract<10", "extract<20", "signoff<0", "signoff worst"], rows)
 
     # Optimism against the extraction and sign-off
-    references = [("extract", None)] + [("signoff", scene) for scene in signoff]
-    margins = {}
+    references = [("route", None), ("extract", None)] + [("signoff", scene) for scene in signoff]
+    labels = {"route": "the routed estimate", "extract": "the flow's extraction"}
+    labels.update({f"signoff {scene}": f"sign-off {SIGNOFF_CORNERS.get(scene, scene)}" for scene in signoff})
+    optimism = defaultdict(dict)
     for reference, only in references:
         rows = []
         for scene in scenes:
@@ -197,28 +200,25 @@ def main():
                 if not endpoints:
                     continue
                 for name in ("place", "route"):
-                    deltas = []
+                    if name == reference:
+                        continue
+                    deltas = {}
                     for endpoint in endpoints:
                         estimate = estimates[name][1][endpoint][1].get(scene)
-                        if reference == "extract":
-                            against = estimates["extract"][1][endpoint][1].get(scene)
+                        if reference in estimates:
+                            against = estimates[reference][1][endpoint][1].get(scene)
                         else:
                             against = signoff[scene][endpoint]
-                        if estimate is None or against is None:
-                            continue
-                        deltas.append(estimate - against)
+                        if estimate is not None and against is not None:
+                            deltas[endpoint] = estimate - against
                     if not deltas:
                         fail(f"{kind} at {scene}: no endpoint has both {name} and {reference} slack")
-                    deltas.sort(reverse=True)
-                    covered = deltas[min(arguments.spare, len(deltas) - 1)]
-                    margins[(reference, scene, kind, name)] = (covered, deltas[0])
-                    rows.append([kind, scene, name, len(deltas)] +
-                                [number(quantile(deltas, q)) for q, _ in QUANTILES] +
-                                [number(covered), sum(d > covered for d in deltas)])
-        label = "the flow's extraction" if reference == "extract" else f"sign-off {SIGNOFF_CORNERS[only]}"
+                    optimism[(reference, scene, name)].update(deltas)
+                    values = list(deltas.values())
+                    rows.append([kind, scene, name, len(values)] + [number(quantile(values, q)) for q, _ in QUANTILES])
+        label = labels[f"{reference} {only}" if only else reference]
         print_table(f"Optimism against {label} (estimate less reference, ps)",
-                    ["kind", "scene", "estimate", "count"] + [name for _, name in QUANTILES] +
-                    [f"all but {arguments.spare}", "beyond"], rows)
+                    ["kind", "scene", "estimate", "count"] + [name for _, name in QUANTILES], rows)
 
     # Endpoints before each stage's hold repair
     stages = []
@@ -242,24 +242,49 @@ def main():
                     ["kind", "count", f"any<{margin}", f"fast<{margin}", "worst"], rows)
 
     # Derived margins and the endpoints they would have put in repair
-    for reference, only in references:
-        scene = only or ("fast" if "fast" in scenes else scenes[-1])
+    # An endpoint repaired to the margin ends at the margin less its optimism, and one left alone at its
+    # own slack less its optimism. Only endpoints whose optimism exceeds their slack before the repair
+    # at some scene need the margin, so it is set to cover all but a few of those. The repair lifts the
+    # worst scene to the margin, and a slower scene by at least as much.
+    groups = [("route", scenes), ("extract", scenes)]
+    if signoff:
+        groups.append(("signoff", [scene for scene in scenes if scene in signoff]))
+    for reference, group_scenes in groups:
         rows = []
         for kind in KINDS:
-            if (reference, scene, kind, "place") not in margins:
+            if not kinds.get(kind):
                 continue
             row = [kind]
             for stage, stage_rows, name in stages:
-                margin, most = margins[(reference, scene, kind, name)]
-                repairs = sum(1 for k, slacks in stage_rows.values() if k == kind and worst(slacks) < margin)
-                row += [number(margin), number(most), repairs]
+                if name == reference:
+                    row += ["-"] * 5
+                    continue
+                exposed = []
+                for endpoint in kinds[kind]:
+                    if endpoint not in stage_rows:
+                        continue
+                    before = stage_rows[endpoint][1]
+                    needed = []
+                    for scene in group_scenes:
+                        delta = optimism[(reference, scene, name)].get(endpoint)
+                        if scene in before and delta is not None and delta > before[scene]:
+                            needed.append(worst(before) + delta - before[scene])
+                    if needed:
+                        exposed.append(max(needed))
+                exposed.sort(reverse=True)
+                margin = max(0.0, exposed[arguments.spare]) if len(exposed) > arguments.spare else 0.0
+                beyond = [d for d in exposed if d > margin]
+                repairs = sum(1 for endpoint in kinds[kind] if endpoint in stage_rows
+                              and worst(stage_rows[endpoint][1]) < margin)
+                row += [len(exposed), number(margin), len(beyond), number(beyond[0] - margin) if beyond else "-",
+                        repairs]
             rows.append(row)
         columns = ["kind"]
         for stage, _, _ in stages:
-            columns += [f"{stage} margin", f"{stage} max", f"{stage} repairs"]
-        label = "the flow's extraction" if reference == "extract" else f"sign-off {SIGNOFF_CORNERS[only]}"
-        print_table(f"Margins against {label} at {scene}, all but {arguments.spare} endpoints covered (ps)",
-                    columns, rows)
+            columns += [f"{stage} exposed", f"{stage} margin", "beyond", "by", f"{stage} repairs"]
+        label = {"route": "the routed estimate", "extract": "the flow's extraction", "signoff": "sign-off"}[reference]
+        print_table(f"Margins against {label} at {', '.join(group_scenes)}, all but {arguments.spare} exposed "
+                    f"endpoints covered (ps)", columns, rows)
 
 
 if __name__ == "__main__":
