@@ -177,6 +177,32 @@ foreach name [lsort $macro_names] {
         [llength $launch] $launch_offset [expr {$inside ? "inside" : "OUTSIDE"}]]
 }
 
+# Clock and hold buffers of the final database, by the prefix that the flow gives each kind.
+set roles {
+    clkroot      "root buffers at the clock pins"
+    delaybuf     "root delay buffers of the tree builder"
+    clkbuf       "tree and leaf buffers of the tree builder"
+    clkbranch    "branch buffers"
+    clkgate_     "clock gate tap buffers"
+    clksram      "SRAM clock buffers"
+    clkgatedelay "gate balance delay buffers"
+    clkdelay     "leaf balance delay buffers, tree stage"
+    clkroute     "leaf balance delay buffers, global route"
+    hold         "hold buffers"
+}
+set counts [dict map {prefix text} $roles { string cat 0 }]
+foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    foreach prefix [dict keys $roles] {
+        if {[string match ${prefix}* $name]} { dict incr counts $prefix; break }
+    }
+}
+lappend lines ""
+lappend lines "Clock and hold buffers by kind"
+dict for {prefix text} $roles {
+    lappend lines [format "%-14s %7d  %s" $prefix [dict get $counts $prefix] $text]
+}
+
 set output [open $report w]
 puts $output [join $lines \n]
 close $output

@@ -46,10 +46,10 @@ read_constraints flow
 estimate_parasitics -placement
 report_clock_arrivals
 
+# Hold is left to the global route. On this estimate the clock of launch and capture on different leaf
+# nets is misjudged by up to 30 ps (run R18), so a margin that covered it would repair about 11,600
+# endpoints, most of them needlessly.
 repair_timing -setup -setup_margin $setup_margin \
-    -max_buffer_percent $max_buffer_percent -max_utilization $max_utilization
-puts "repair setup: [expr {[clock seconds] - $start}] s"
-repair_timing -hold -setup_margin $hold_setup_margin -hold_margin $hold_margin \
     -max_buffer_percent $max_buffer_percent -max_utilization $max_utilization
 puts "repair: [expr {[clock seconds] - $start}] s"
 detailed_placement

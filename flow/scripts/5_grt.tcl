@@ -8,6 +8,7 @@
 # repair's own buffers, so 205 slew violations stayed (up to 0.58 ns), the hold repair added 13,893
 # buffers, and the second full route moved the clock arrivals by up to 100 ps against the first.
 source flow/scripts/util.tcl
+source flow/scripts/hold_endpoints.tcl
 open_stage $build_dir/4_cts.odb {slow typ fast}
 set ::clock_tree_built 1
 read_constraints flow
@@ -102,6 +103,7 @@ proc repair_hold {stage} {
     estimate_parasitics -global_routing -spef_file $build_dir/${stage}.spef
     estimate_parasitics -placement
     foreach corner {slow typ fast} { read_spef -corner $corner $build_dir/${stage}_$corner.spef }
+    write_hold_endpoints $build_dir/${stage}_hold_endpoints.tsv
     set placed [placement_snapshot]
     global_route -start_incremental
     repair_timing -hold -setup_margin $grt_hold_setup_margin -hold_margin $grt_hold_margin \

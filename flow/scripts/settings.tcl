@@ -101,20 +101,31 @@ set clock_cluster_diameter 45
 # A leaf buffer farther than this (um, Manhattan) from the centre of its loads moves to that centre.
 set clock_leaf_reach       10
 # Long branches: a net of clock buffers reaching farther than clock_branch_span um drives them in
-# groups of clock_branch_group through buffers of its own. Leaf balance: each leaf that is early against
-# the 98th percentile of register arrivals gets a delay buffer for every 20 ps it is short, in two rounds.
+# groups of clock_branch_group through buffers of its own. Balance: each clock gate, and then each leaf,
+# that is early against the 90th percentile of register arrivals gets a delay buffer for every 20 ps it
+# is short, the leaves in two rounds.
 set clock_branch_buffer    BUFx12f_ASAP7_75t_L
 set clock_branch_span      50
 set clock_branch_group     6
 set clock_delay_buffer     BUFx2_ASAP7_75t_R
 set clock_delay_step       20
-set clock_balance_quantile 0.98
+set clock_balance_quantile 0.90
 set clock_balance_rounds   2
 # The leaves are balanced again on the global route only where its register spread exceeds this (ps):
 # the skew target of 100 ps, less 20 ps for the difference between the routed estimate and the
 # extracted wires (11 ps in R10).
 set clock_route_balance_spread 80
 set sram_clock_buffer      BUFx12f_ASAP7_75t_L
+# Clock gates are fed by a buffer of their own from a net of the free-running register tree, standing
+# at that net's pin nearest the gate. Each um of its wire weighs
+# clock_tap_distance ps in the choice of net. The gates aim at the clock_tap_quantile of the
+# free-running registers' arrivals.
+set clock_gate_tap_buffer  BUFx8_ASAP7_75t_L
+set clock_tap_delay        45
+set clock_tap_wire         0.3
+set clock_tap_wire_square  0.0005
+set clock_tap_distance     0.25
+set clock_tap_quantile     0.50
 set sram_clock_advance     60
 set sram_buffer_delay      100
 # SRAM clock window, the macro's arrival less its registers' mean, in ps (specification, clock plan):
@@ -129,11 +140,8 @@ set sram_window_high      -20
 # Margins in ps. The hold margin covers the difference between estimated and extracted wires. The setup
 # margin is taken on the placement estimate of the built tree, where repair is cheap, so that the global
 # route starts with the headroom that its own margin (below) asks for: R12's worst extracted path
-# (-27.3 ps) had read +14.3 ps on the routed estimate, a difference of 41.6 ps. The hold repair keeps
-# its own, smaller setup margin, so that the setup margin never bars a hold buffer.
+# (-27.3 ps) had read +14.3 ps on the routed estimate, a difference of 41.6 ps.
 set setup_margin       40
-set hold_setup_margin  5
-set hold_margin        10
 set max_buffer_percent 20
 set max_utilization    70
 # Electrical repair at placement keeps this share (percent) of the slew and load limits in hand: routed
@@ -168,16 +176,18 @@ foreach flavour {R L SL} {
 # ===========================================================================
 # Repair on global-route parasitics
 # ===========================================================================
-# Margins in ps against the global-route estimate. R09's extracted hold was 14 ps worse than its
-# global-route estimate, and its extracted setup 13 ps better; R12's extracted setup was 41.6 ps worse
-# (the solver's paths from the free-running tree to the ring clock gate's branch, whose launch drove
-# six loads at 273 ps of slew). The setup repair keeps 40 ps in hand; the hold repair keeps the old
-# 5 ps of setup, so that it is not barred from the hold buffers it needs. Slew and load keep this share (percent)
-# of their limits in hand: on R10's worst nets the extracted slew was 10% above the routed estimate
-# (0.64 against 0.58 ns).
+# Margins in ps against the global-route estimate. R12's extracted setup was 41.6 ps worse (the
+# solver's paths from the free-running tree to the ring clock gate's branch, whose launch drove six
+# loads at 273 ps of slew), so the setup repair keeps 40 ps in hand. The hold margin covers the routed
+# estimate's optimism against sign-off at every endpoint whose slack it could have taken below zero in
+# R17 (run R18): up to 11.9 ps on functional endpoints and 14.8 ps on scan hops, none on SRAM and port
+# paths. The repair takes one margin for all kinds, so the larger is used. The hold repair keeps 5 ps
+# of setup, so that it is not barred from the hold buffers it needs. Slew and load keep this share
+# (percent) of their limits in hand: on R10's worst nets the extracted slew was 10% above the routed
+# estimate (0.64 against 0.58 ns).
 set grt_setup_margin 40
 set grt_hold_setup_margin 5
-set grt_hold_margin  20
+set grt_hold_margin  15
 set grt_slew_margin  20
 set grt_cap_margin   20
 

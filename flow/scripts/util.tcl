@@ -352,14 +352,23 @@ proc insert_clock_buffer {master loads x y prefix} {
 # buffers apart from those of an earlier session.
 proc leaf_arrivals {} {
     set arrivals {}
+    set srams {}
+    set times {}
+    set pins {}
     foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "direction == input"] {
         if {![get_property $pin is_clock]} continue
         set arrival [get_property $pin arrival_max_rise]
         if {[string match -nocase *inf* $arrival]} continue
         set iterm [sta::sta_to_db_pin $pin]
-        set driver [[[$iterm getNet] getFirstOutput] getInst]
-        dict set arrivals [$driver getName] sram [[[$iterm getInst] getMaster] isBlock]
-        dict lappend arrivals [$driver getName] times $arrival
+        set name [[[[$iterm getNet] getFirstOutput] getInst] getName]
+        dict set srams $name [[[$iterm getInst] getMaster] isBlock]
+        dict lappend times $name $arrival
+        dict lappend pins $name $iterm
+    }
+    # Each entry holds every register of its driver. Until R19 the times were kept as a flat list under
+    # one repeated key, so only the last register of each driver was counted.
+    dict for {name sram} $srams {
+        dict set arrivals $name [dict create sram $sram times [dict get $times $name] pins [dict get $pins $name]]
     }
     return $arrivals
 }
@@ -385,6 +394,16 @@ proc balance_leaves {rounds reestimate prefix} {
             set driver [[block] findInst $name]
             set input [expr {[string match ICG* [[$driver getMaster] getName]] ? [$driver findITerm CLK] : [single_input $driver]}]
             lassign [$driver getLocation] x y
+            # A driver that also feeds other clock buffers is delayed towards its own registers only: a
+            # chain at its input would delay every leaf below it as well, which made 15 leaves 60 ps late
+            # in run R19.
+            set pins [dict get $entry pins]
+            if {[llength [[[lindex $pins 0] getNet] getITerms]] - 1 > [llength $pins]} {
+                set buffer [insert_clock_buffer $delay_master $pins $x $y $prefix]
+                set input [$buffer findITerm A]
+                incr added
+                incr count -1
+            }
             for {set i 0} {$i < $count} {incr i} {
                 set buffer [insert_clock_buffer $delay_master [list $input] $x $y $prefix]
                 set input [$buffer findITerm A]
