@@ -585,42 +585,64 @@ Clock tree
 ----------
 
 ``clk`` enters on the south edge and drives 25,897 flip-flops, 44 clock gates
-and the ten SRAMs. The tree builder makes an H-tree of LVT buffers on M5 and
-M6 from the port, with leaf clusters of up to 20 flops within 45 um, and a
-subtree of its own below each clock gate. Four steps follow it, because the
-builder's tree came out with 227 ps of skew on the extracted wires of run R09.
+and the ten SRAMs. Its insertion delay is set by the depth of the tree and by
+how far the leaves are delayed to meet the latest ones, and every picosecond
+of insertion that launch and capture do not share costs 0.1 ps of hold at the
+5% derates. The plan therefore balances early subtrees once, where they
+branch, and aims the balance below the latest flop. On R17's extracted wires
+a level of LVT tree buffers took 24 to 34 ps at SS and a BUFx2 delay buffer
+26 to 42 ps.
 
-1. Leaf buffers beside their flops. The builder places the leaf buffers of a
-   gated clock at the tips of an H-tree drawn over all of that clock's flops,
-   and where those flops lie in a few clumps a tip falls far from the clump
-   it drives (up to 50 um in R10, whose long leaf wires on M2 and M3 broke
-   the 60 ps clock slew at TT). A leaf buffer more than 10 um from the centre
-   of its flops moves to that centre, so that the long wire is driven by the
-   stronger buffer above it on the clock layers.
-2. Long branches. Where a net of the tree feeds clock buffers farther than
+1. Root buffers. Each clock port drives one BUFx16f (LVT) beside its pin, so
+   the port net is a few microns long and the chip's own driver sees one
+   buffer input. In R17 the ``clk`` port net ran 150 um to the tree's first
+   buffers, and at SS it took 64.6 ps, with a slew of 161 ps, behind the
+   BUFx2 driver of the port budgets.
+2. Trees. The tree builder makes an H-tree of LVT buffers on M5 and M6 from
+   the root buffer, with leaf clusters of up to 20 flops within 45 um, a
+   subtree of its own below each clock gate, and a tree of its own for the
+   gates. It balances the gated subtrees against the free-running one with
+   delay buffers at their roots (39 on ``clk``). The free-running flops sit
+   seven to eight buffers below the root.
+3. Leaf buffers beside their flops. A leaf buffer more than 10 um from the
+   centre of its flops moves to that centre, so that the long wire is driven
+   by the stronger buffer above it on the clock layers.
+4. Long branches. Where a net of the tree feeds clock buffers farther than
    50 um from its driver, its loads are split into groups of six, each
    driven by a buffer at the group's centre. These are the nets that fan out
-   along the bank channels, whose far leaves were clocked up to 170 ps after
-   the median flop in R09.
-3. Leaf balance. Every leaf buffer or clock gate whose flops are clocked
-   earlier than the 98th percentile of all flop arrivals gets one delay
-   buffer (BUFx2) for each 20 ps it is short, in two rounds on the tree
-   stage's estimate.
-4. Leaf balance on the global route. The nets into the bank channels come out
-   of the global route about twice as long as their estimate, and the
-   channels' read-data registers up to 134 ps later than estimated, where the
-   rest of the tree moves by about 11 ps (run R10). Where the first global
-   route leaves the flops' arrivals spread over more than 80 ps (the skew
-   target less 20 ps for the extraction), the leaves are balanced twice more
-   on it. Each round's new buffers are routed incrementally before the next
-   is judged, and the same session repairs timing and writes the guides of
-   the detailed route, so the clock nets keep the routes that the balance
-   saw. On R12's tree the first route read 59.3 ps, and two such rounds
-   gained nothing.
+   along the bank channels.
+5. Balance. The target is the 90th percentile of the flops' arrivals. A
+   clock gate whose flops are early as a whole gets its delay buffers
+   (BUFx2, one for each 20 ps it is short) once, ahead of the gate. Then
+   each leaf buffer or gate that drives flops directly gets the same for
+   what remains, in two rounds, counted from the mean of all its flops. A
+   buffer that drives both flops and other clock buffers is delayed towards
+   its own flops only.
+6. Balance on the global route. Where the first global route leaves the
+   flops spread over more than 80 ps (the skew target less 20 ps for
+   extraction), the leaves are balanced again on it, each round routed
+   incrementally before the next is judged.
 
-The leaf nets are routed on M2 and M3 by the global router, which keeps the
-clock layers for the nets between buffers. The leaf wires add 2 ps at the
-median and 48 ps at most on the global route of R10.
+Run R19 tried feeding each clock gate from the register tree by a buffer of
+its own, with the gates' tree and its root delay buffers removed. On the tree
+stage's estimate it brought the mean insertion to 464.5 ps, but the gates
+then branch at the trunk, and the insertion that a path between a
+free-running and a gated flop does not share grew. Its first global route
+failed hold on 4,408 endpoints, against 1,197 for the plan above, and the
+repair inserted 16,590 hold buffers, so the gates stay on the builder's tree
+(run R20).
+
+Hold is repaired once before detailed routing, on the global route, with a
+margin of 15 ps on every endpoint. Run R18 measured, endpoint by endpoint, how
+far each estimate is optimistic against sign-off on R17's layout. The routed
+estimate needs 11.9 ps on functional paths and 14.8 ps on scan hops to cover
+every endpoint whose slack it could have taken below zero, and nothing on
+SRAM and port paths. The repair takes one margin for all kinds, so the larger
+is used. The tree stage's placement estimate misjudges the clock between leaf
+nets by up to 30 ps, so a margin that covered it would repair about 11,600
+endpoints, most of them needlessly. The tree stage therefore repairs setup
+only. The margin was measured on R17's tree; the release run's flow
+extraction against sign-off is the check that it still holds.
 
 SRAM clock window
 -----------------
@@ -640,11 +662,11 @@ checks, with the hold uncertainty of 8 ps and the derates of sections 7 and 11.
    * - Bound
      - Check
      - Derivation
-   * - -20 ps
+   * - -24 ps
      - SRAM input hold, FF
-     - The fastest launch (clock to QN of 36 ps at FF, early derate) over
-       a direct path must cover the SRAM's 50 ps hold and 8 ps of
-       uncertainty.
+     - The fastest launch (clock to QN of 36 ps at FF, 34.2 ps with the
+       early derate) over a direct path must cover the SRAM's 50 ps hold and
+       8 ps of uncertainty, which leaves -23.8 ps.
    * - -170 ps
      - Read-data hold, SS
      - The SRAM's 218 ps clock to output, less its 10% early derate, is

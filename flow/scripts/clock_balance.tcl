@@ -118,25 +118,8 @@ detailed_placement
 estimate_parasitics -placement
 
 # ===========================================================================
-# Clock gates on the register tree
+# Clock arrivals by register
 # ===========================================================================
-# The tree builder drives the clock gates of clk from a tree of their own with leaf wires of 300 um
-# on average, which made the gated registers the latest, and then delays everything else to match
-# them: 39 root delay buffers (about 100 ps at SS) ahead of the free-running registers. Those buffers
-# are removed, and each clock gate is fed instead by a buffer of its own that taps the register tree at
-# the net whose arrival leaves room for the gate's own subtree below the register target. The gate
-# balance below takes up what is left in steps of clock_delay_step.
-proc remove_clock_buffer {inst} {
-    set input [[single_input $inst] getNet]
-    set output [[$inst findITerm Y] getNet]
-    foreach load [clock_loads $output] {
-        $load disconnect
-        $load connect $input
-    }
-    odb::dbInst_destroy $inst
-    if {![llength [$output getITerms]] && ![llength [$output getBTerms]]} { odb::dbNet_destroy $output }
-}
-
 proc clock_gate_above {iterm} {
     set net [$iterm getNet]
     while {$net ne "NULL" && ![llength [$net getBTerms]]} {
@@ -182,137 +165,6 @@ proc mean {values} {
     expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
-set removed 0
-foreach inst [[block] getInsts] {
-    if {![string match delaybuf_* [$inst getName]]} continue
-    if {[clock_source [single_input $inst]] ne "clk"} continue
-    remove_clock_buffer $inst
-    incr removed
-}
-puts "root delay buffers removed from clk: $removed"
-estimate_parasitics -placement
-
-set free {}
-set gated {}
-set tree_nets {}
-foreach entry [register_clock_pins] {
-    lassign $entry iterm arrival gate
-    if {$gate ne ""} {
-        dict lappend gated [$gate getName] $arrival
-        continue
-    }
-    lappend free $arrival
-    set net [$iterm getNet]
-    while {![llength [$net getBTerms]] && ![dict exists $tree_nets [$net getName]]} {
-        dict set tree_nets [$net getName] $net
-        set net [[single_input [[$net getFirstOutput] getInst]] getNet]
-    }
-}
-set gate_target [quantile $free $clock_tap_quantile]
-puts [format "free-running registers: %d, target %.1f ps (quantile %.2f)" [llength $free] $gate_target $clock_tap_quantile]
-
-# A tap buffer stands at the pin of the tap net nearest its load and drives the wire from there, so
-# the register tree sees a short stub only. The tree's own buffers are held while the tap buffers are
-# legalized beside them, since moving a trunk buffer lengthens the trunk. The delay of that buffer and its wire is taken as
-# clock_tap_delay, plus clock_tap_wire for each um and clock_tap_wire_square for each um squared of the
-# distance, fitted to the taps of run R18. Of the nets early enough,
-# the one that leaves the least delay to add wins, counting clock_tap_distance ps for each um of wire.
-proc find_tap {taps x y wanted} {
-    global clock_tap_delay clock_tap_wire clock_tap_wire_square clock_tap_distance
-    set best ""
-    foreach {name entry} $taps {
-        lassign $entry net arrival points
-        foreach point $points {
-            lassign $point px py
-            set distance [microns [expr {abs($px - $x) + abs($py - $y)}]]
-            set early [expr {$wanted - $arrival - $clock_tap_delay - $clock_tap_wire * $distance - $clock_tap_wire_square * $distance * $distance}]
-            if {$early < 0} continue
-            set cost [expr {$early + $clock_tap_distance * $distance}]
-            if {$best eq "" || $cost < [lindex $best end]} { set best [list $early $name $net $px $py $distance $cost] }
-        }
-    }
-    return $best
-}
-
-proc place_tap {buffer tap} {
-    lassign $tap early name net px py
-    set input [$buffer findITerm A]
-    $input disconnect
-    $input connect $net
-    $buffer setLocation [expr {round($px - [[$buffer getMaster] getWidth] / 2)}] [expr {round($py)}]
-    $buffer setPlacementStatus PLACED
-}
-
-# Each sink is a list of its load pin and the arrival wanted at that pin. Returns the buffers by sink.
-proc tap_sinks {taps master sinks prefix} {
-    global clock_delay_step
-    set buffers {}
-    set placed [placement_snapshot]
-    dict for {key sink} $sinks {
-        lassign $sink load wanted
-        lassign [$load getAvgXY] - x y
-        set tap [find_tap $taps $x $y $wanted]
-        if {$tap eq ""} {
-            puts [format "%s: no net of the register tree arrives by %.1f ps, left as it is" $key $wanted]
-            continue
-        }
-        set buffer [insert_clock_buffer $master {} 0 0 $prefix]
-        place_tap $buffer $tap
-        $load disconnect
-        $load connect [[$buffer findITerm Y] getNet]
-        dict set buffers $key $buffer
-        puts [format "%s: %s tapped from %s, %.1f um away, %.1f ps early" $key [$buffer getName] [lindex $tap 1] [lindex $tap 5] [lindex $tap 0]]
-    }
-    legalize_changed $placed
-    estimate_parasitics -placement
-    return $buffers
-}
-
-proc collect_taps {tree_nets} {
-    set taps {}
-    dict for {name net} $tree_nets {
-        set points [lmap iterm [$net getITerms] { lrange [$iterm getAvgXY] 1 2 }]
-        lappend taps $name [list $net [driver_arrival $net] $points]
-    }
-    return $taps
-}
-
-set taps [collect_taps $tree_nets]
-
-set sinks {}
-dict for {name arrivals} $gated {
-    set gate [[block] findInst $name]
-    set clock_pin [$gate findITerm CLK]
-    if {[clock_source $clock_pin] ne "clk"} continue
-    set gate_arrival [get_property [get_pins [pin_name $clock_pin]] arrival_max_rise]
-    set subtree [expr {[mean $arrivals] - $gate_arrival}]
-    dict set sinks $name [list $clock_pin [expr {$gate_target - $subtree}] $subtree]
-}
-set gate_buffers [tap_sinks $taps [[ord::get_db] findMaster $clock_gate_tap_buffer] $sinks clkgate]
-puts "clock gates tapped from the register tree: [dict size $gate_buffers]"
-
-# Buffers of the gates' own tree now drive nothing.
-set dead 1
-set cleared 0
-while {$dead} {
-    set dead 0
-    foreach inst [[block] getInsts] {
-        if {![is_clock_buffer $inst]} continue
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL" && ([llength [clock_loads $output]] || [llength [$output getBTerms]])} continue
-        set input [[single_input $inst] getNet]
-        odb::dbInst_destroy $inst
-        if {$output ne "NULL"} { odb::dbNet_destroy $output }
-        if {$input ne "NULL" && ![llength [$input getITerms]] && ![llength [$input getBTerms]]} { odb::dbNet_destroy $input }
-        set dead 1
-        incr cleared
-    }
-}
-puts "unloaded clock buffers removed: $cleared"
-detailed_placement
-estimate_parasitics -placement
-report_clock_arrivals
-
 # ===========================================================================
 # SRAM clock pins
 # ===========================================================================
@@ -323,15 +175,6 @@ report_clock_arrivals
 # sram_clock_advance ahead of the target, inside the window that its input hold and its read-data hold
 # leave (specification, clock plan). The pin sits at the top of the macro's pin edge, up to 84 um from
 # the registers, so the buffer beside it keeps that wire off the tree.
-detailed_placement
-estimate_parasitics -placement
-set gated {}
-set free {}
-foreach entry [register_clock_pins] {
-    lassign $entry iterm arrival gate
-    if {$gate eq ""} { lappend free $arrival } else { dict lappend gated [$gate getName] $arrival }
-}
-set target [quantile $free $clock_balance_quantile]
 proc free_running {net} {
     while {![llength [$net getBTerms]]} {
         set driver [$net getFirstOutput]
@@ -343,6 +186,14 @@ proc free_running {net} {
     return 1
 }
 
+detailed_placement
+estimate_parasitics -placement
+set free {}
+foreach entry [register_clock_pins] {
+    lassign $entry iterm arrival gate
+    if {$gate eq ""} { lappend free $arrival }
+}
+set target [quantile $free $clock_balance_quantile]
 set tap_arrival [expr {$target - $sram_clock_advance - $sram_buffer_delay}]
 set sram_master [[ord::get_db] findMaster $sram_clock_buffer]
 foreach pair $sram_clock_pins {

@@ -116,23 +116,13 @@ set clock_balance_rounds   2
 # extracted wires (11 ps in R10).
 set clock_route_balance_spread 80
 set sram_clock_buffer      BUFx12f_ASAP7_75t_L
-# Clock gates are fed by a buffer of their own from a net of the free-running register tree, standing
-# at that net's pin nearest the gate. Each um of its wire weighs
-# clock_tap_distance ps in the choice of net. The gates aim at the clock_tap_quantile of the
-# free-running registers' arrivals.
-set clock_gate_tap_buffer  BUFx8_ASAP7_75t_L
-set clock_tap_delay        45
-set clock_tap_wire         0.3
-set clock_tap_wire_square  0.0005
-set clock_tap_distance     0.25
-set clock_tap_quantile     0.50
 set sram_clock_advance     60
 set sram_buffer_delay      100
 # SRAM clock window, the macro's arrival less its registers' mean, in ps (specification, clock plan):
-# below -170 its read data beats the capture flops' hold at SS, above -20 its own 50 ps input hold
+# below -170 its read data beats the capture flops' hold at SS, above -24 its own 50 ps input hold
 # fails against the fastest launch at FF.
 set sram_window_low       -170
-set sram_window_high      -20
+set sram_window_high      -24
 
 # ===========================================================================
 # Timing repair
