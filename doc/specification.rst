@@ -620,7 +620,7 @@ a level of LVT tree buffers took 24 to 34 ps at SS and a BUFx2 delay buffer
    its own flops only.
 6. Balance on the global route. Where the first global route leaves the
    flops spread over more than 80 ps (the skew target less 20 ps for
-   extraction), the leaves are balanced again on it, each round routed
+   extraction, against 11 ps measured in R10), the leaves are balanced again on it, each round routed
    incrementally before the next is judged.
 
 Run R19 tried feeding each clock gate from the register tree by a buffer of

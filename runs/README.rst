@@ -204,3 +204,39 @@ compared with it.
      - 0
      - 0 router violations; sign-off routing, drc and lvs pass
      - as R16
+   * - R18
+     - dee62df, R17's stage databases and sign-off output re-timed, the tree
+       stage and the global route re-run to their hold repairs
+     - hold optimism by endpoint kind: the global route needs 11.9 ps on
+       functional endpoints and 14.8 ps on scan hops, the tree stage's
+       estimate misjudges the clock between leaves by up to 30 ps
+     - as R17
+     - as R17
+     - as R17
+     - n/a
+     - not run
+     - as R17
+   * - R19
+     - 078ed27 (trial code), tree stage clock steps on R17's placement, ten
+       trials
+     - tree stage: mean insertion 464.5 ps and spread 58.9 ps with the gates
+       tapped from the register tree (R17: 577.4 and 51.6); two faults of
+       the leaf balance found and fixed
+     - tree stage only
+     - tree stage only
+     - not repaired (tree stage)
+     - n/a
+     - not run
+     - not reached
+   * - R20
+     - 078ed27 and two variants, tree stage and global route on R17's
+       placement
+     - T2 (gates on the builder's tree, balance to the 90th percentile)
+       taken: 6,108 hold buffers and 1,679 delay buffers against 15,386 and
+       4,202; T1 (gate taps) 16,590 hold buffers
+     - +44.9 (T2, routed estimate)
+     - 0.00
+     - +15.0 (T2, routed estimate)
+     - 0
+     - not run
+     - 22,008 (T2)
