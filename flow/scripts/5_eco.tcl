@@ -188,6 +188,57 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
 foreach pin [slew_violators] { puts "slew left over [format %.0f $slew_limit] ps: $pin" }
 
 # ===========================================================================
+# Clock pin slew
+# ===========================================================================
+# Sign-off holds every register clock pin to 60 ps of slew at TT, and run R21 ended with one pin at
+# 60.75 ps behind a leaf buffer of 20 registers. The driver of each clock pin over the limit less the
+# margin at TT is swapped to a faster flavour. These are the only clock-network cells this stage
+# swaps: each moves the clock of its own registers a few ps earlier, which sign-off's skew and hold
+# checks judge.
+set clock_pin_slew_limit 60.0
+set clock_pin_slew_margin 3.0
+# The timer's slew limits do not separate the corners, so each register clock pin whose worst slew
+# over the corners is above the limit is read at TT alone.
+proc clock_slew_violators {} {
+    global clock_pin_slew_limit clock_pin_slew_margin
+    set limit [expr {$clock_pin_slew_limit - $clock_pin_slew_margin}]
+    set pins {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] <= $limit} continue
+        utl::redirectStringBegin
+        report_slews -scenes typ $pin
+        set text [utl::redirectStringEnd]
+        if {![regexp {\^ [\d.]+:([\d.]+) v [\d.]+:([\d.]+)} $text -> rise fall]} {
+            puts "FAIL: no slew at TT read for [get_full_name $pin]: $text"
+            exit 1
+        }
+        if {max($rise, $fall) > $limit} { lappend pins [sta::sta_to_db_pin $pin] }
+    }
+    return $pins
+}
+
+set drivers {}
+foreach iterm [clock_slew_violators] {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL"} { dict set drivers [[$driver getInst] getName] [$driver getInst] }
+}
+set clock_swaps 0
+dict for {name inst} $drivers {
+    set next [faster_master [$inst getMaster]]
+    if {$next eq ""} {
+        puts "clock slew left: no faster flavour of [[$inst getMaster] getName] for $name"
+        continue
+    }
+    if {![dict exists $original $name]} { dict set original $name [$inst getMaster] }
+    swap_to $inst $next
+    incr clock_swaps
+}
+puts [format "clock pin slew: %d drivers of pins over %.0f ps at TT swapped; hold WNS %.1f ps at fast" \
+    $clock_swaps [expr {$clock_pin_slew_limit - $clock_pin_slew_margin}] \
+    [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]]
+foreach iterm [clock_slew_violators] { puts "clock slew left over [format %.0f [expr {$clock_pin_slew_limit - $clock_pin_slew_margin}]] ps: [[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+
+# ===========================================================================
 # Result
 # ===========================================================================
 set counts {}
