@@ -177,3 +177,135 @@ timing of run record R09.
        ps in R09, every SRAM inside its window against its own registers,
        hold -32.7 ps at FF against -56.2 ps; skew and hold not yet within
        their targets.
+
+Clock plan of release 1.2
+=========================
+
+The changed clock plan of release 1.2 (specification, clock tree and SRAM
+clock window) was reviewed in the same way before the release run, from the
+requirements and the changed plan alone, with cell figures from the kit's
+Liberty files and wire figures from hand RC estimates. The plan reviewed
+still fed the clock gates from the register tree by buffers of their own,
+as trial T1 of run record R20 did. Table 2 lists the findings.
+
+.. list-table:: Table 2. Review findings on the clock plan of release 1.2
+   :header-rows: 1
+   :widths: 7 27 8 24 22 12
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - DR-14
+     - A BUFx8 tap buffer driving 250 um of M5 to a clock gate gives the
+       gate's clock pin 280 to 290 ps of slew at TT and 300 to 320 ps at SS,
+       against the cells' 320 ps limit, and raises the gate's enable setup
+       from 52 to 93 ps at SS. The plan bounded no tap length.
+     - High
+     - Gate taps are not adopted. The gates stay on the tree builder's own
+       tree (specification, clock tree).
+     - Trial T1 of run record R20, and sign-off's clock pin slew check on
+       the release run.
+     - Taps withdrawn after R20 T1 (16,590 hold buffers). Clock pin slew: R21 60.75 ps on one leaf pin (not a tap), R22 58.59 ps after the repair stage's swap.
+   * - DR-15
+     - The tap delay formula (45 ps, 0.3 ps per um, 0.0005 ps per um
+       squared) has no corner and a quadratic term three to four times
+       below the distributed RC of the wire, so long taps land 20 to 40 ps
+       late at SS.
+     - Medium
+     - Withdrawn with the taps (DR-14).
+     - Run record R19 measured the same error on the estimate (gates 30
+       to 80 ps late).
+     - Closed by DR-14.
+   * - DR-16
+     - One BUFx2 (RVT) for each 20 ps holds at TT only. It gives 30.5 ps at
+       SS and 14.1 ps at FF, while LVT tree stages scale by 1.7 between the
+       corners, so a leaf with two delay buffers and one without drift apart
+       by up to 21 ps at SS and 12 ps the other way at FF. The flops above
+       the 90th percentile target are not bounded.
+     - Medium
+     - No change to the cell. The chains are counted at SS, the corner the
+       balance is judged at, and the spread above the target is bounded by
+       the skew limit of 100 ps at SS. Skew is checked at both corners.
+     - The clock report on the release run's extracted wires (SS and FF,
+       late and early) and sign-off's skew check.
+     - Skew on R22's flow extraction 64.7 ps at SS late and 55.3 ps at FF late; sign-off clocks passes at SS, TT and FF.
+   * - DR-17
+     - Gates tapped from the trunk share only the root with the
+       free-running flops: on a short path from a free-running to a gated
+       flop about 420 ps at FF is not common, 21 ps of hold at 5% derates,
+       against 3 ps for a gate below the tree.
+     - High
+     - Gate taps are not adopted (DR-14).
+     - Trial T1 of run record R20: 2,872 functional endpoints below zero on
+       the first route against 251 with the gates on the builder's tree,
+       and 16,590 hold buffers against 6,108.
+     - Confirmed by R20, closed by DR-14.
+   * - DR-18
+     - One 15 ps hold margin at the global route, measured on R17's tree,
+       leaves 0.2 ps over the largest error on scan hops, and nothing
+       repairs hold after detailed routing. A tap wire 10% longer after
+       detailed routing moves an endpoint by 24 ps.
+     - High
+     - The margin stays, since the repair takes one margin and the taps are
+       withdrawn. The repair stage on the routed database keeps to
+       threshold-voltage swaps, as the release asks. The error is measured
+       again on the release run.
+     - Sign-off's hold checks on the release run in both modes at SS, TT
+       and FF.
+     - Sign-off hold passes on R22 (+22.1 ps / +5.1 ps setup at SS / hold at FF). Measured again on the release tree, the routed estimate is up to 25.5 ps (functional) and 39.2 ps (scan) optimistic among endpoints within 30 ps of sign-off, more than the margin: open (README).
+   * - DR-19
+     - The window's upper bound from its own terms is 34.2 - 50 - 8 =
+       -23.8 ps, not -20 ps. The SRAM is aimed at the 90th percentile less
+       60 ps while the window is judged against the SRAM's own registers,
+       and the SRAM models hold one typical corner.
+     - Medium
+     - Upper bound -24 ps (specification, Table 7, and the clock report).
+       The window stays against each SRAM's own launch and capture
+       registers, and every SRAM input's hold is checked at FF per register
+       by sign-off. That the SRAM models hold one typical corner, derated by
+       10% at sign-off, is stated in the specification (memories).
+     - The clock report on the release run, and sign-off's hold checks at
+       FF.
+     - All ten SRAMs inside -170 to -24 ps on R22 (-41.5 to -97.5 ps against read-data registers, -48.5 to -96.4 ps against launch registers), and sign-off hold passes at FF.
+   * - DR-20
+     - The output budget at SS with 420 ps of insertion leaves 52 to 69 ps
+       for wire and pin load, and the plan does not place the port
+       registers.
+     - Low
+     - No change. The constraints set the port budgets from the built
+       tree's mean register arrival, so they follow the insertion.
+     - Sign-off's port budget and port skew checks on the release run.
+     - Sign-off port budget and port skew checks pass on R22 (port registers within 20.5 ps of the mean at SS).
+   * - DR-21
+     - In shift, hops between free-running and gated leaves see the tap
+       wires' skew, and hops between the two clocks' trees see their whole
+       insertion difference.
+     - Low
+     - Taps withdrawn (DR-14). No chain mixes the two clocks (specification,
+       scan), so no hop crosses the trees.
+     - Sign-off's shift-mode hold checks and the scan shift simulation of
+       the release run.
+     - Sign-off shift-mode hold passes on R22, and the scan shift simulation passes through all 16 chains.
+   * - DR-22
+     - The forcing of the gates open in reset is not stated in the changed
+       sections, and a reset-exit path to the gates' enables would be timed
+       against an earlier gate clock.
+     - Note
+     - None needed. The gates are forced open through their enable while
+       their domain is in reset (specification, clocks, resets and modes), and with the taps
+       withdrawn the gates' clock is as in release 1.1.
+     - The testbench and the four-state simulation of the release run.
+     - The testbench and the four-state run pass on R22.
+   * - DR-23
+     - Figures without basis: 30 ps a tree level against 50 to 54 ps in
+       the Liberty at 25 to 80 fF, the 65 ps port delay, the 20 ps allowed
+       for extraction.
+     - Low
+     - The specification now cites R17's extracted clock path for each
+       figure: 24 to 34 ps a tree level, 26 to 42 ps a BUFx2, 64.6 ps and
+       161 ps of slew on the port net.
+     - Reading of the specification.
+     - Fixed in the specification.

@@ -19,7 +19,11 @@ The figures below come from run R16, the run of record of release 1.0
 (run record R16, one ``make signoff`` from a clean checkout, its project
 checks and its sign-off run), or from run R17, the same for release 1.1,
 which rebuilt R16's layout unchanged and replaced the hand-off views of
-section 12. Every table names its run.
+section 12, or from run R22, the release run of release 1.2, which changed
+the clock tree and the hold repair and nothing before placement. The
+clock, power and driver figures (Tables 6, 10 and 14) are R22's; the other
+tables name their run, and those of R16 and R17 describe what release 1.2
+keeps (outline, pins, grid) or were not measured again.
 
 Outline and orientation
 =======================
@@ -225,7 +229,7 @@ checker flops to the block's registers, that is, clock them the insertion
 delay of Table 6 after the block's ``clk`` pin. Sign-off assumes a
 ``BUFx2_ASAP7_75t_R`` driving each clock pin.
 
-.. list-table:: Table 6. Insertion delay and skew, from the clock pin (R16)
+.. list-table:: Table 6. Insertion delay and skew, from the clock pin (R22)
    :header-rows: 1
    :widths: 16 10 24 24 26
 
@@ -236,34 +240,34 @@ delay of Table 6 after the block's ``clk`` pin. Sign-off assumes a
      - Skew over all registers
    * - ``clk``
      - SS
-     - 483.5 ps
-     - 19.7 ps (241 registers)
-     - 75.4 ps (late), 71.6 ps (early)
+     - 441.6 ps
+     - 20.5 ps (241 registers)
+     - 64.7 ps (late), 65.4 ps (early)
    * - ``clk``
      - TT
-     - 350.3 ps
-     - 15.2 ps
+     - 332.1 ps
+     - 16.9 ps
      - not reported (the clock report times SS and FF)
    * - ``clk``
      - FF
-     - 277.0 ps
-     - 13.4 ps
-     - 68.6 ps (late), 62.8 ps (early)
+     - 270.2 ps
+     - 14.3 ps
+     - 55.3 ps (late), 51.0 ps (early)
    * - ``reg_clk``
      - SS
-     - 155.7 ps
+     - 154.5 ps
      - 6.4 ps (76 registers)
-     - 12.6 ps (late), 4.2 ps (early)
+     - 12.5 ps (late), 4.1 ps (early)
    * - ``reg_clk``
      - TT
-     - 111.0 ps
+     - 112.9 ps
      - 2.1 ps
      - not reported (the clock report times SS and FF)
    * - ``reg_clk``
      - FF
-     - 86.8 ps
-     - 1.0 ps
-     - 3.2 ps (late), 2.2 ps (early)
+     - 90.3 ps
+     - 0.9 ps
+     - 2.9 ps (late), 2.2 ps (early)
 
 The mean arrivals and port spreads are those of the sign-off ``clocks``
 check, which holds the port registers within 55.6 ps (5% of the period) of
@@ -440,28 +444,28 @@ Power consumption
 =================
 
 Table 10 gives the power of one instance at TT on the bench's workload run
-(sign-off ``power``, R16).
+(sign-off ``power``, R22).
 
-.. list-table:: Table 10. Power of one instance (R16, TT, workload run)
+.. list-table:: Table 10. Power of one instance (R22, TT, workload run)
    :header-rows: 1
    :widths: 50 50
 
    * - Part
      - Power
    * - Total
-     - 119.5 mW
+     - 118.0 mW
    * - SRAM macros
      - 72.0 mW
    * - Clock network
-     - 10.5 mW
+     - 9.4 mW
    * - Registers
-     - 17.8 mW
+     - 17.9 mW
    * - Combinational logic
-     - 19.2 mW
+     - 18.8 mW
    * - Leakage, part of the total
      - 1.5 mW
 
-Four instances draw 4 x 119.5 = 478 mW at TT on this workload.
+Four instances draw 4 x 118.0 = 472 mW at TT on this workload.
 
 Hand-off views
 ==============
@@ -696,11 +700,11 @@ The models are exact for the specification's driver and load, which is
 what the check times. ``tests/cases/views/probe_driver.sh`` runs the same
 comparison with another cell driving every input and clock pin, in the
 sign-off SDC and the hand-off SDC alike. With ``BUFx12f_ASAP7_75t_R`` in
-func (R17's views, 960 arcs at each corner) the models differ from the
+func (R22's views, 960 arcs at each corner) the models differ from the
 block as Table 14 gives: the model's slack less the block's, so that above
 zero is optimism.
 
-.. list-table:: Table 14. Models against the block with ``BUFx12f_ASAP7_75t_R`` driving every pin: most optimistic and most pessimistic difference (probe on R17's views)
+.. list-table:: Table 14. Models against the block with ``BUFx12f_ASAP7_75t_R`` driving every pin: most optimistic and most pessimistic difference (probe on R22's views)
    :header-rows: 1
    :widths: 20 40 40
 
@@ -708,24 +712,24 @@ zero is optimism.
      - func slow
      - func fast
    * - Input setup
-     - +9.2 ps (``in_data[7]``, fall) to +5.4 ps (``reg_req``, rise)
-     - +2.1 ps (``scan_in[15]``, fall) to -2.6 ps (``scan_in[5]``, rise)
+     - +2.1 ps (``reg_addr[0]``, fall) to +0.6 ps (``in_data[46]``, rise)
+     - +0.8 ps (``reg_addr[0]``, fall) to +0.3 ps (``in_data[47]``, rise)
    * - Input hold
-     - -6.7 ps (``scan_in[14]``, rise) to -10.8 ps (``in_data[7]``, fall)
-     - +2.9 ps (``scan_in[14]``, rise) to -2.7 ps (``scan_in[15]``, fall)
+     - -2.5 ps (``scan_in[14]``, rise) to -3.6 ps (``reg_addr[0]``, fall)
+     - -0.9 ps (``scan_in[5]``, rise) to -1.3 ps (``reg_addr[0]``, fall)
    * - Output setup
-     - -8.3 ps (``scan_out[9]``, fall) to -11.5 ps (``out_data[58]``, rise)
-     - +2.4 ps (``scan_out[1]``, rise) to -3.1 ps (``reg_ack``, fall)
+     - -4.1 ps (``scan_out[11]``, rise) to -4.3 ps (``reg_ack``, rise)
+     - -1.5 ps (``scan_out[3]``, fall) to -1.6 ps (``reg_rdata[2]``, rise)
    * - Output hold
-     - +10.2 ps (``scan_out[12]``, rise) to +7.7 ps (``reg_rdata[14]``, rise)
-     - +2.6 ps (``reg_ack``, rise) to -1.8 ps (``scan_out[9]``, rise)
+     - +3.1 ps (``reg_ack``, rise) to +2.9 ps (``scan_out[2]``, fall)
+     - +1.2 ps (``reg_rdata[0]``, fall) to +1.1 ps (``scan_out[2]``, rise)
 
-At the slow corner the pattern (input setup and output hold optimistic,
-input hold and output setup pessimistic, each by 5 to 12 ps) is that of the
-clock pin arriving
-later in the chip's view than in the block: the block's ``clk`` net is
-resistive, the difference between its arrival and a lumped load's depends
-on the driver, and the models take it in for ``BUFx2_ASAP7_75t_R`` alone. A chip
-that drives ``clk`` with a stronger cell should allow about 10 ps on input
-setup and output hold at the slow corner and 3 ps at the fast corner, or
+Each clock pin now drives one buffer beside the pin, so the chip's driver
+sees a few microns of wire and one buffer input, where release 1.1's
+``clk`` net ran about 150 um to the tree and moved the arcs by up to
+10.2 ps with this driver. What is left at the slow corner (input setup and
+output hold up to 3.1 ps optimistic) is the driver's own delay into that
+pin, which the models take in for ``BUFx2_ASAP7_75t_R`` alone. A chip that
+drives the clocks with a stronger cell should allow about 3 ps on input
+setup and output hold at the slow corner and 1.2 ps at the fast corner, or
 time the block flat.

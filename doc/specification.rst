@@ -680,31 +680,31 @@ offset in their clock skew.
 Clock tree as built
 -------------------
 
-The figures of this section come from run R16, the flow's own extraction of
-its final views (``make clock-report``) and the sign-off ``clocks`` check of
-the same run.
+The figures of this section come from run R22 (release 1.2), the flow's own
+extraction of its final views (``make clock-report``) and the sign-off
+``clocks`` check of the same run.
 
-- Structure, counted in the final database: 42 root delay buffers
-  (BUFx16f, LVT; 39 on ``clk``, 3 on ``reg_clk``), 489 tree buffers
-  (BUFx12f and BUFx16f, LVT) on M5 and M6, 53 branch buffers (BUFx12f,
-  LVT), 1,212 leaf buffers (BUFx8, LVT), 4,160 balance delay buffers (BUFx2,
-  RVT), 45 clock gates (ICGx1) with a subtree each, and ten SRAM clock
-  buffers (BUFx12f, LVT). The free-running registers and the gated subtrees
-  part at the clock port: the worst setup path of the run launches through
-  four root delay buffers and the free-running tree, and captures behind the
-  key-equation solver's ring clock gate, which the port reaches through
-  three buffers.
-- Insertion delay of ``clk`` at the registers, late: mean 520.2 ps at SS
-  (495.0 to 570.5 ps) and 297.0 ps at FF.
-- Skew over all 25,877 registers: 75.4 ps at SS late, 71.6 ps at SS early,
-  68.6 ps at FF late, against the limit of 100 ps (aim 60 ps); ``reg_clk``
-  12.6 ps over its 79 registers.
-- Port registers: within 19.7 ps of the mean at SS (241 registers, limit
-  55.6 ps).
-- Clock pin slew: at most 59.1 ps at TT, against the limit of 60 ps.
-- SRAM clock window: every SRAM lies inside -170 to -20 ps, at -53.7 to
-  -109.8 ps against its own launch and capture registers (late arrivals at
-  SS).
+- Structure, counted in the final database: two root buffers at the clock
+  pins (BUFx16f, LVT), 42 root delay buffers of the tree builder (BUFx16f,
+  LVT; 39 on ``clk``, 3 on ``reg_clk``), 1,703 tree and leaf buffers of the
+  tree builder (BUFx8 to BUFx16f, LVT) on M5 and M6, 53 branch buffers
+  (BUFx12f, LVT), ten SRAM clock buffers (BUFx12f, LVT), 45 clock gates
+  (ICGx1) with a subtree each, and 1,637 balance delay buffers (BUFx2, RVT):
+  56 ahead of clock gates, 667 ahead of leaves at the tree stage and 914 on
+  the global route. One leaf buffer was swapped to SLVT by the repair stage
+  for its clock pin slew.
+- Insertion delay of ``clk`` at the registers, late: mean 476.5 ps at SS
+  (450.5 to 515.2 ps) and 290.1 ps at FF.
+- Skew over all 25,877 registers: 64.7 ps at SS late, 65.4 ps at SS early,
+  55.3 ps at FF late, against the limit of 100 ps (aim 60 ps); ``reg_clk``
+  12.5 ps over its 79 registers.
+- Port registers: within 20.5 ps of the mean at SS (241 registers, limit 55.6 ps); sign-off mean arrival 441.6 ps at SS.
+- Clock pin slew: at most 58.59 ps at TT, against the limit of 60 ps, after the repair stage swapped the driver of the one pin over 57 ps.
+- SRAM clock window: every SRAM lies inside -170 to -24 ps, at -41.5 to
+  -97.5 ps against its read-data registers and -48.5 to -96.4 ps against its
+  launch registers (late arrivals at SS).
+- Hold buffers: 8,032 (BUFx2, RVT), all from the global route; the tree
+  stage inserts none.
 
 Floorplan
 =========

@@ -6,9 +6,9 @@ Each row is one run of the flow on the full design. Slack figures are from
 the flow's own timing report at the stage reached (SS corner, 5% derates,
 33 ps setup uncertainty), not from ``signoff``. A record of each run that
 decided something stands beside this table. ``signoff.csv`` holds the
-main figures of the last whole sign-off run; it is written by ``signoff run
-signoff/willet_fec.toml --record`` (run R16), and later whole runs are
-compared with it.
+main figures of a whole sign-off run; it is written by ``signoff run
+signoff/willet_fec.toml --record``, now by run R21 (the clean build of
+release 1.2; R16's before it), and later whole runs are compared with it.
 
 .. list-table:: Table 1. Runs
    :header-rows: 1
@@ -240,3 +240,25 @@ compared with it.
      - 0
      - not run
      - 22,008 (T2)
+   * - R21
+     - 6fc25d2 (release 1.2 tree and hold repair), one ``make signoff
+       SIGNOFF_ARGS=--record`` from a clean checkout, 127 minutes
+     - whole sign-off run: ``SIGNOFF FAIL`` on clock pin slew alone (one pin
+       60.75 ps at TT against 60 ps); figures written to ``signoff.csv``
+     - +16.5
+     - 0.00
+     - +5.1 sign-off (FF)
+     - 0
+     - 0 router violations; sign-off routing, drc and lvs pass
+     - 22,008
+   * - R22
+     - 2bbf332 (repair stage swaps the driver of a clock pin over 57 ps),
+       ``make signoff`` on R21's checkout and build, rebuilt from the repair
+       stage on; then ``signoff run --release`` on its build
+     - release sign-off run: SIGNOFF PASS; record passes against R21's figures
+     - +22.1 sign-off (func SS)
+     - 0.00
+     - +5.1 sign-off (FF)
+     - 0
+     - sign-off routing, drc and lvs: routing pass, drc pass, lvs pass
+     - 22,008 um2

@@ -8,26 +8,58 @@ clock of 900 MHz at the SS corner (0.63 V, 100 C).
 
 ![routed layout](doc/images/routed.png)
 
-The routed design of run R16 (commit 5fd820c), which run R17 rebuilt
-unchanged: the two bank clusters of
+The routed design of run R22 (release 1.2): the two bank clusters of
 four SRAMs at the north-west and north-east, their inner columns facing the
 die centre, the delay-line pair between them at the north edge, the logic
 below. Wires are coloured by layer; supply nets are hidden.
 
 ## Status
 
-**Signed off: `SIGNOFF PASS`** from run R17 (record
-`runs/R17-views-1-1.rst`), one `make signoff` from a clean checkout of
-commit 59d42af with an empty build folder, in 153 minutes. It rebuilt
-R16's layout unchanged (the final DEF equals R16's line for line), and its
-sign-off run passes `record` against R16's `runs/signoff.csv`; 86 of the 88
-figures of its sign-off report equal R16's, the others being the RTL
-simulation time and the mutant score (93.3% against 90% on the same draw).
-`signoff run signoff/willet_fec.toml --release` on R17's build ends
-`SIGNOFF PASS` (29 passed, in 2,067 s). Every figure in Table 1
-comes from R16 and holds for R17 unless a row names another source.
+**Release 1.2: commit 2bbf332, SIGNOFF PASS** from run R22 (record
+`runs/R21-release-1-2.rst`). Release 1.2 changes the clock tree and the
+hold repair and nothing before the placed database: the RTL, floorplan,
+outline, macro placement, pins and power grid are release 1.1's. Run R21, one
+`make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit
+6fc25d2 with an empty build folder (127 minutes), passed every check but
+one: one register clock pin had 60.75 ps of slew at TT against 60 ps. The
+repair stage then learned to swap the driver of such a pin to a faster
+threshold voltage (commit 2bbf332), and R22 is the same `make` on R21's
+checkout and build at that commit, which rebuilt from the repair stage on
+(the stages before it are R21's, which a clean build repeats line for line,
+run record R20). `signoff run signoff/willet_fec.toml --release -j 8` on R22's build ends `SIGNOFF PASS` (29 passed, record 16 of 16 against R21's `runs/signoff.csv`), with the four missed targets below in `signoff/pending`.
 
-**Release 1.1: commit 59d42af** (run R17). It changes only the hand-off
+Table 1. What changed from release 1.1 (R16, R17) to release 1.2 (R22).
+
+| Figure | Release 1.1 | Target of 1.2 | Release 1.2 |
+|---|---|---|---|
+| Hold buffers, tree stage and global route (final database) | 15,386 | at most 7,700 | 8,032 (missed, see open items) |
+| Clock delay buffers: tree builder's root, gates, leaves, global route | 42 + 4,160 | at most 2,000 | 42 + 56 + 667 + 914 = 1,679 |
+| Mean `clk` insertion at the registers, SS late, flow extraction (`make clock-report`) | 520.2 ps | at most 420 ps | 476.5 ps (missed) |
+| Final cells (sign-off placed cells) | 154,434 | at most 145,000 | 144,555 |
+| Power at TT, workload run (clock network) | 119.5 mW (10.5 mW) | at most 117.0 mW (9.0 mW) | 118.0 mW (clock 9.40 mW) (missed) |
+| Models against the block with `BUFx12f_ASAP7_75t_R` on every pin (`probe_driver.sh`), most optimistic | 10.2 ps at func slow, 2.9 ps at func fast | at most 3 ps, both corners | 3.1 ps at func slow (missed by 0.1 ps), 1.2 ps at func fast |
+| Setup at func SS / hold at FF (sign-off) | +10.4 ps / +1.1 ps | met | +22.1 ps / +5.1 ps |
+| Register skew at SS, late, flow extraction | 75.4 ps | at most 100 ps | 64.7 ps |
+| Worst clock pin slew at TT (sign-off) | 59.07 ps | at most 60 ps | 58.59 ps |
+| SRAM offset against their own registers | -53.7 to -109.8 ps | inside -170 to -24 ps | all inside: -41.5 to -97.5 ps against read-data registers, -48.5 to -96.4 ps against launch registers (SS, late) |
+| SLVT share of cells | 7.0% | at most 32% | 7.5% (10,816 of 144,555 cells) |
+| Static IR drop, worst rail | 2.58% (VSS) | at most 3% | 2.54% |
+| Block period (`block_cycles`) | 5,169 cycles | unchanged | 5,169 cycles |
+| Die area and outline | 92,566 um2, 345.60 x 267.84 um | unchanged | unchanged |
+
+How it was reached (run records R18 to R20): the hold margins were measured
+endpoint by endpoint on R17's layout, by kind; the tree stage no longer
+repairs hold, and the global route repairs it with 15 ps in place of
+20 ps. Each clock port drives a root buffer beside its pin. The leaf balance
+aims at the 90th percentile of the register arrivals in place of the 98th,
+balances each early gated subtree once ahead of its clock gate, and now
+counts every register of a leaf (it counted only the last one before). A
+tree that fed the clock gates from the register tree instead of the tree
+builder's own gate tree reached 464.5 ps of mean insertion on the tree
+stage's estimate, but cost 16,590 hold buffers and was not taken.
+
+**Release 1.1: commit 59d42af** (tag `v1.1`, run R17, `SIGNOFF PASS`)
+stays buildable from its commit. It changed only the hand-off
 views and their check; the RTL, the flow up to the final database and the
 sign-off configuration are those of release 1.0:
 
@@ -72,14 +104,14 @@ there, in the runs of this flow (records in `runs/`):
   them on the unextracted routed database in a session of its own; its
   DEF's nets equal those of the detailed route line for line.
 
-`signoff/pending` is empty.
+`signoff/pending` lists the four targets of release 1.2 that are missed (open items); every sign-off check passes without it.
 
 **RTL freeze: commit 78c4f00**, changed once since, by commit bd5da4e
 (finding DR-12 of the design review, from R09's routed timing). An RTL
 change after freeze needs a reason from a report, a review or a failing
 test.
 
-Table 1. Targets against measured results (run R16 unless named).
+Table 2. Targets against measured results of release 1.0 (run R16 unless named); Table 1 gives what release 1.2 changed.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -143,12 +175,32 @@ passed on the final views of R17.
 
 ## Open items
 
-- CI: 13.8 minutes on a clean clone of commit 052640d with an empty HOME
-  on an otherwise idle machine, 19.1 minutes on commit 59d42af beside run
-  R17's flow (Table 2), inside the aim of 20 to 25 minutes.
-- `make signoff` from a clean checkout has run to its end four times:
-  R14 (`SIGNOFF OPEN`), R15 (`SIGNOFF FAIL`), R16 (`SIGNOFF PASS`,
-  release 1.0) and R17 (`SIGNOFF PASS`, release 1.1).
+- CI: 14.4 minutes on a clean clone of commit 6fc25d2 with an empty HOME,
+  beside run R21 (Table 3). Later commits change the repair stage, the
+  documents and the run records.
+- Four targets of release 1.2 are missed and stand in `signoff/pending`
+  with their best figures: hold buffers (8,032 against at most 7,700), mean
+  `clk` insertion (476.5 ps against at most 420 ps), power at TT (118.0 mW
+  against at most 117.0 mW, clock network 9.40 mW against 9.0 mW) and the
+  models with `BUFx12f_ASAP7_75t_R` on every pin (3.1 ps optimistic at func
+  slow against at most 3 ps). Three trees were taken to the global route
+  for the first two (run record R20); the last two were measured on the
+  release tree only.
+- The release run R22 rebuilt from the repair stage on R21's build; no
+  `make signoff` from an empty build folder has run on commit 2bbf332. R21,
+  the clean build of commit 6fc25d2, differs from it only in the repair
+  stage's one clock driver swap.
+- The global route's log reports 6,108 hold buffers inserted, the final
+  database holds 8,032 cells named `hold*` (all BUFx2 RVT); the difference
+  was not traced.
+- The hold margin of 15 ps was measured on R17's tree (run record R18). On
+  the release tree (R21's global route against R22's sign-off, func mode)
+  the routed estimate is up to 25.5 ps optimistic on functional endpoints
+  and 39.2 ps on scan hops among those within 30 ps of sign-off's hold
+  slack, more than the margin; the flow's extraction is within 3.5 ps and
+  13.2 ps of sign-off there. Sign-off's hold passes (+5.1 ps at FF), but the
+  margin is not shown to cover this tree, and the repair stage does not
+  repair hold.
 - Mutant survivors of R16's draw, which `signoff` proved equivalent: the
   iteration engine's group select inverted while idle (`start` loads 0
   anyway); the drain's gap counter reset stuck at 1 (the counter saturates
@@ -162,24 +214,18 @@ passed on the final views of R17.
 - The `clean_after_fail` case in the four-state run takes 156 s, so the
   default four-state case is `clean`.
 - Hand-off views (Willet-FEC Integration, section 12): the timing models
-  match sign-off only at the specification's driver (`BUFx2_ASAP7_75t_R`)
-  and load (4 fF). An input's setup and hold do not follow its transition (one
-  value for a rising and one for a falling edge), and the models' arcs take
-  in the difference between the block's resistive `clk` net (about 150 um
-  to its first buffers) and the lumped pin capacitance that a chip timer
-  sees, for the specification's driver; with `BUFx12f_ASAP7_75t_R` on
-  every pin they are up to 10.2 ps optimistic and 11.5 ps pessimistic at func
-  slow, and within 3.1 ps at func fast (probe
-  `tests/cases/views/probe_driver.sh`, section 12.5). The paths that only
-  `set_max_delay` bounds (the two resets, and `scan_enable` into the
-  `reg_clk` flops in shift) have no arc; the chip bounds them itself
-  (Table 13 there).
-- The block's IR drop (2.58% on VSS at R16) leaves 0.42% of the 3% for the
-  chip grid, too little to use; the integration notes say what the chip
-  must do about it.
-- Clock pin slew passes with 0.9 ps to spare (59.07 ps at TT against
-  60 ps), and hold at FF with 1.1 ps (an input, `in_data[34]`); a change
-  to the tree or to the port budgets has little room.
+  match sign-off at the specification's driver (`BUFx2_ASAP7_75t_R`) and
+  load (4 fF). An input's setup and hold do not follow its transition, and
+  with `BUFx12f_ASAP7_75t_R` on every pin they are up to 3.1 ps optimistic
+  at func slow and 1.2 ps at func fast (Table 14 there). The paths that
+  only `set_max_delay` bounds have no arc; the chip bounds them itself.
+- The block's IR drop (2.54% on the worst rail at R22) leaves little of the 3% for the chip
+  grid; the integration notes say what the chip must do about it.
+- Clock pin slew passes with 1.41 ps to spare at TT; the repair
+  stage swaps the driver of a clock pin over 57 ps.
+- The shape duplicate between the register clock pin loops of
+  `clock_balance.tcl` and `util.tcl` (`duplicates`) was left as it is,
+  since the release run was built from those scripts.
 
 ## Layout of the repository
 
@@ -224,12 +270,12 @@ on the placed database and the floorplan and scan target check side by side
 piece when the lane ends, with its exit status and time, and a failure in
 either lane fails `make ci`.
 
-The times of Table 2 were measured on the shared 15-core machine while
+The times of Table 3 were measured on the shared 15-core machine while
 other jobs were loading it. The last row is from the machine of run R14,
 on which the flow's stages ran about 2.3 times as fast as on R13's (the
 tree stage in 4 minutes against 11).
 
-Table 2. Times of the CI lanes.
+Table 3. Times of the CI lanes.
 
 | Part | Threads | Time |
 |---|---|---|
@@ -243,6 +289,7 @@ Table 2. Times of the CI lanes.
 | Whole `.ci/run` on a clean clone of commit dbf615e at the defaults, on the machine of run R14, beside R14's global-route repair (one thread) | 5, 10, 3 | 13.2 min, 11.6 min, 3.2 min (14.8 min) |
 | Whole `.ci/run` on a clean clone of commit 59d42af at the defaults, empty HOME, beside run R17's synthesis to global route (14 threads) | 5, 10, 3 | 15.7 min, 15.4 min, 3.7 min (19.1 min) |
 | Whole `.ci/run` on a clean clone of commit 052640d at the defaults, empty HOME, machine otherwise idle | 5, 10, 3 | 12.8 min, 10.8 min, 3.0 min (13.8 min) |
+| Whole `.ci/run` on a clean clone of commit 6fc25d2 at the defaults, empty HOME, beside run R21's synthesis to global route (14 threads) | 5, 10, 3 | 14.4 min in all |
 
 Synthesis runs on one core whatever the setting. A clean-clone run of
 `.ci/run` (commit e71c6d4) with an empty HOME, `CI_FLOW_THREADS=6` and
