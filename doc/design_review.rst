@@ -241,7 +241,7 @@ as trial T1 of run record R20 did. Table 2 lists the findings.
      - Gate taps are not adopted (DR-14).
      - Trial T1 of run record R20: 2,872 functional endpoints below zero on
        the first route against 251 with the gates on the builder's tree,
-       and 16,590 hold buffers against 6,108.
+       and 16,590 hold buffers against 8,032 (6,108 by the log).
      - Confirmed by R20, closed by DR-14.
    * - DR-18
      - One 15 ps hold margin at the global route, measured on R17's tree,

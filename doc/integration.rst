@@ -19,9 +19,14 @@ The figures below come from run R16, the run of record of release 1.0
 (run record R16, one ``make signoff`` from a clean checkout, its project
 checks and its sign-off run), or from run R17, the same for release 1.1,
 which rebuilt R16's layout unchanged and replaced the hand-off views of
-section 12, or from run R22, the release run of release 1.2, which changed
-the clock tree and the hold repair and nothing before placement. The
-clock, power and driver figures (Tables 6, 10 and 14) are R22's; the other
+section 12, or from run R22, the first run of release 1.2's flow to pass sign-off,
+which changed the clock tree and the hold repair and nothing before
+placement. Run R23, one ``make signoff`` of release 1.2 from a clean
+checkout and an empty build folder, ended with a final database and
+parasitics equal to R22's line for line and the same sign-off figures, so
+R22's figures are R23's too. The clock, power and driver figures (Tables
+6, 10 and 14) are R22's, and the clock report and driver probe were run
+again on R23 with the same results; the other
 tables name their run, and those of R16 and R17 describe what release 1.2
 keeps (outline, pins, grid) or were not measured again.
 

@@ -682,7 +682,9 @@ Clock tree as built
 
 The figures of this section come from run R22 (release 1.2), the flow's own
 extraction of its final views (``make clock-report``) and the sign-off
-``clocks`` check of the same run.
+``clocks`` check of the same run. Run R23, the clean build of release 1.2,
+repeats R22's final database line for line, and its clock report gives the
+same figures.
 
 - Structure, counted in the final database: two root buffers at the clock
   pins (BUFx16f, LVT), 42 root delay buffers of the tree builder (BUFx16f,

@@ -91,8 +91,8 @@ and the hold repairs::
    * - Hold buffers, tree stage and global route
      - 4,053 + 11,333
      - 0 + 16,590
-     - 0 + 6,108
-     - 0 + 12,569
+     - 0 + 8,032 (the log says 6,108)
+     - 0 + 12,569 (the log's count; database not kept)
    * - Delay buffers, tree builder, gates and leaves, global route
      - 42 + 4,160 + 0
      - 3 + 1,151 + 1,067
@@ -160,7 +160,18 @@ nearly two buffers an endpoint.
 
 T3 kept R17's target. Its spread was the smallest, but every flop was raised
 to the latest leaves, which left more insertion unshared between launch and
-capture, and the hold repair inserted twice T2's buffers.
+capture, and the hold repair inserted about twice T2's buffers by the
+logs' counts.
+
+The hold buffer counts in Table 2 were first taken from the resizer's log
+line (``RSZ-0032``). Counted in the saved databases, T1 holds 16,590 cells
+named ``hold*``, as its log says, and T2 holds 8,032 where its log says
+6,105 and 3. The resizer's published source sets its count to zero when it
+takes an insertion back because it broke setup or slew (OpenROAD pull
+request "rsz: fix hold-buffer count reset on repair_timing -hold
+rollback"), so a log line after such a rollback counts only the buffers
+since. T2's figures above are its database's; T3's database was not kept,
+so its 12,569 is the log's and may be short.
 
 T2 is taken for release 1.2 (commit 6fc25d2). Its mean insertion on the
 routed estimate (513.4 ps) is 0.87 of R17's (592.3 ps), and R17's extracted

@@ -120,6 +120,9 @@ What failed or was not checked
 
 - R21's hold buffers were counted in the final database (8,032 named
   ``hold*``, all BUFx2 RVT). The global route's log reports 6,105 and 3
-  inserted; the difference of 1,924 was not traced.
+  inserted; run record R23 finds the likely cause of the 1,924 in the
+  resizer's published source (its count restarts at zero after a rollback),
+  not confirmed on the installed build.
 - R22 is not a build from an empty folder: its stages up to the detailed
-  route are R21's.
+  route are R21's. Run R23 (its own record) is that build, and its final
+  database equals R22's.

@@ -7,8 +7,9 @@ the flow's own timing report at the stage reached (SS corner, 5% derates,
 33 ps setup uncertainty), not from ``signoff``. A record of each run that
 decided something stands beside this table. ``signoff.csv`` holds the
 main figures of a whole sign-off run; it is written by ``signoff run
-signoff/willet_fec.toml --record``, now by run R21 (the clean build of
-release 1.2; R16's before it), and later whole runs are compared with it.
+signoff/willet_fec.toml --record``, now by run R23 (the clean build of
+release 1.2; R21's and R16's before it), and later whole runs are compared
+with it.
 
 .. list-table:: Table 1. Runs
    :header-rows: 1
@@ -232,7 +233,7 @@ release 1.2; R16's before it), and later whole runs are compared with it.
      - 078ed27 and two variants, tree stage and global route on R17's
        placement
      - T2 (gates on the builder's tree, balance to the 90th percentile)
-       taken: 6,108 hold buffers and 1,679 delay buffers against 15,386 and
+       taken: 8,032 hold buffers (6,108 by its log) and 1,679 delay buffers against 15,386 and
        4,202; T1 (gate taps) 16,590 hold buffers
      - +44.9 (T2, routed estimate)
      - 0.00
@@ -262,3 +263,15 @@ release 1.2; R16's before it), and later whole runs are compared with it.
      - 0
      - sign-off routing, drc and lvs: routing pass, drc pass, lvs pass
      - 22,008 um2
+   * - R23
+     - 333f007 (the flow of 2bbf332), one ``make signoff
+       SIGNOFF_ARGS=--record`` from a clean checkout with an empty build
+       folder, 159 minutes; then ``signoff run --release`` on its build
+     - whole sign-off run: ``SIGNOFF PASS`` (28 passed), figures written to
+       ``signoff.csv``; release run: ``SIGNOFF PASS`` (29 passed, record 16 of 16); final DEF equal to R22's
+     - +22.1 sign-off (func SS)
+     - 0.00
+     - +5.1 sign-off (FF)
+     - 0
+     - 0 router violations; sign-off routing, drc and lvs pass
+     - 22,008

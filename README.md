@@ -8,27 +8,34 @@ clock of 900 MHz at the SS corner (0.63 V, 100 C).
 
 ![routed layout](doc/images/routed.png)
 
-The routed design of run R22 (release 1.2): the two bank clusters of
+The routed design of runs R22 and R23 (release 1.2, the same layout): the two bank clusters of
 four SRAMs at the north-west and north-east, their inner columns facing the
 die centre, the delay-line pair between them at the north edge, the logic
 below. Wires are coloured by layer; supply nets are hidden.
 
 ## Status
 
-**Release 1.2: commit 2bbf332, SIGNOFF PASS** from run R22 (record
-`runs/R21-release-1-2.rst`). Release 1.2 changes the clock tree and the
-hold repair and nothing before the placed database: the RTL, floorplan,
-outline, macro placement, pins and power grid are release 1.1's. Run R21, one
-`make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit
-6fc25d2 with an empty build folder (127 minutes), passed every check but
-one: one register clock pin had 60.75 ps of slew at TT against 60 ps. The
-repair stage then learned to swap the driver of such a pin to a faster
-threshold voltage (commit 2bbf332), and R22 is the same `make` on R21's
-checkout and build at that commit, which rebuilt from the repair stage on
-(the stages before it are R21's, which a clean build repeats line for line,
-run record R20). `signoff run signoff/willet_fec.toml --release -j 8` on R22's build ends `SIGNOFF PASS` (29 passed, record 16 of 16 against R21's `runs/signoff.csv`), with the four missed targets below in `signoff/pending`.
+**Release 1.2: commit 333f007, SIGNOFF PASS** from run R23 (record
+`runs/R23-release-1-2-clean.rst`): one `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of commit 333f007 with an
+empty build folder (159 minutes, `SIGNOFF PASS`, 28 passed, figures
+written to `runs/signoff.csv`), then `signoff run
+signoff/willet_fec.toml --release -j 8` on its build: `SIGNOFF PASS` (29 passed, record 16 of 16 against R23's own figures).
+Commit 333f007 carries the flow of commit 2bbf332; the commits after it
+change documents and run records only. Release 1.2 changes the clock tree
+and the hold repair and nothing before the placed database: the RTL,
+floorplan, outline, macro placement, pins and power grid are release
+1.1's. On the way (record `runs/R21-release-1-2.rst`), run R21, the clean
+build of commit 6fc25d2, passed every check but one: one register clock
+pin had 60.75 ps of slew at TT against 60 ps. The repair stage then
+learned to swap the driver of such a pin to a faster threshold voltage
+(commit 2bbf332), and R22 rebuilt R21's build from the repair stage on
+and passed. R23's final database equals R22's line for line (its final
+DEF and timing report are byte for byte R22's), so the figures below,
+measured on R22, are R23's; the clock report and the driver probe were run
+again on R23 with the same results.
 
-Table 1. What changed from release 1.1 (R16, R17) to release 1.2 (R22).
+Table 1. What changed from release 1.1 (R16, R17) to release 1.2 (R22 and R23).
 
 | Figure | Release 1.1 | Target of 1.2 | Release 1.2 |
 |---|---|---|---|
@@ -176,8 +183,9 @@ passed on the final views of R17.
 ## Open items
 
 - CI: 14.4 minutes on a clean clone of commit 6fc25d2 with an empty HOME,
-  beside run R21 (Table 3). Later commits change the repair stage, the
-  documents and the run records.
+  beside run R21 (Table 3). CI on the landing of commit 333f007 passed
+  (20.2 minutes as CI reported it). The commits after 333f007 change
+  documents and run records only.
 - Four targets of release 1.2 are missed and stand in `signoff/pending`
   with their best figures: hold buffers (8,032 against at most 7,700), mean
   `clk` insertion (476.5 ps against at most 420 ps), power at TT (118.0 mW
@@ -185,14 +193,24 @@ passed on the final views of R17.
   models with `BUFx12f_ASAP7_75t_R` on every pin (3.1 ps optimistic at func
   slow against at most 3 ps). Three trees were taken to the global route
   for the first two (run record R20); the last two were measured on the
-  release tree only.
-- The release run R22 rebuilt from the repair stage on R21's build; no
-  `make signoff` from an empty build folder has run on commit 2bbf332. R21,
-  the clean build of commit 6fc25d2, differs from it only in the repair
-  stage's one clock driver swap.
-- The global route's log reports 6,108 hold buffers inserted, the final
-  database holds 8,032 cells named `hold*` (all BUFx2 RVT); the difference
-  was not traced.
+  release tree only. Where the power goes is in run record R23: the hold
+  and delay buffers draw 1.79 mW in all, and the target needs 1.0 mW of
+  it. The model figure is limited by the driver's own delay into the root
+  buffer at each clock pin, which the models take in for the
+  specification's driver alone; models whose clock arcs follow the clock
+  pin's transition were not tried.
+- The global route's log reports 6,108 hold buffers inserted (6,105 and
+  3), the final database holds 8,032 cells named `hold*` (all BUFx2 RVT,
+  none before the global route). The database count is the one that
+  stands. The resizer's published source resets its count of hold buffers
+  to zero whenever it takes back an insertion that broke setup or slew,
+  so its log line counts only the buffers after the last such rollback;
+  OpenROAD's pull request "rsz: fix hold-buffer count reset on
+  repair_timing -hold rollback" changes that. The installed OpenROAD's own
+  source was not read. A probe on R21's global-routed database (hold
+  repair at a 35 ps margin, one thread, verbose) counted 30,768 buffers
+  and its running count never fell, so the reset was not seen on this
+  build; the probe stopped on the resizer's buffer limit.
 - The hold margin of 15 ps was measured on R17's tree (run record R18). On
   the release tree (R21's global route against R22's sign-off, func mode)
   the routed estimate is up to 25.5 ps optimistic on functional endpoints
@@ -219,7 +237,7 @@ passed on the final views of R17.
   with `BUFx12f_ASAP7_75t_R` on every pin they are up to 3.1 ps optimistic
   at func slow and 1.2 ps at func fast (Table 14 there). The paths that
   only `set_max_delay` bounds have no arc; the chip bounds them itself.
-- The block's IR drop (2.54% on the worst rail at R22) leaves little of the 3% for the chip
+- The block's IR drop (2.54% on the worst rail at R22 and R23) leaves little of the 3% for the chip
   grid; the integration notes say what the chip must do about it.
 - Clock pin slew passes with 1.41 ps to spare at TT; the repair
   stage swaps the driver of a clock pin over 57 ps.
