@@ -15,7 +15,7 @@ below. Wires are coloured by layer; supply nets are hidden.
 
 ## Status
 
-**Release 1.2: commit 333f007, SIGNOFF PASS** from run R23 (record
+**Release 1.2: commit 333f007 (tag `v1.2`), SIGNOFF PASS** from run R23 (record
 `runs/R23-release-1-2-clean.rst`): one `make signoff
 SIGNOFF_ARGS=--record` from a clean checkout of commit 333f007 with an
 empty build folder (159 minutes, `SIGNOFF PASS`, 28 passed, figures
