@@ -184,8 +184,9 @@ passed on the final views of R17.
 
 - CI: 14.4 minutes on a clean clone of commit 6fc25d2 with an empty HOME,
   beside run R21 (Table 3). CI on the landing of commit 333f007 passed
-  (20.2 minutes as CI reported it). The commits after 333f007 change
-  documents and run records only.
+  (20.2 minutes as CI reported it), and a clean clone of commit d5a712c
+  with an empty HOME passed in 17.8 minutes (Table 3). The commits after
+  333f007 change documents and run records only.
 - Four targets of release 1.2 are missed and stand in `signoff/pending`
   with their best figures: hold buffers (8,032 against at most 7,700), mean
   `clk` insertion (476.5 ps against at most 420 ps), power at TT (118.0 mW
@@ -308,6 +309,7 @@ Table 3. Times of the CI lanes.
 | Whole `.ci/run` on a clean clone of commit 59d42af at the defaults, empty HOME, beside run R17's synthesis to global route (14 threads) | 5, 10, 3 | 15.7 min, 15.4 min, 3.7 min (19.1 min) |
 | Whole `.ci/run` on a clean clone of commit 052640d at the defaults, empty HOME, machine otherwise idle | 5, 10, 3 | 12.8 min, 10.8 min, 3.0 min (13.8 min) |
 | Whole `.ci/run` on a clean clone of commit 6fc25d2 at the defaults, empty HOME, beside run R21's synthesis to global route (14 threads) | 5, 10, 3 | 14.4 min in all |
+| Whole `.ci/run` on a clean clone of commit d5a712c at the defaults, empty HOME, machine otherwise idle | 5, 10, 3 | 14.7 min, 14.4 min, 3.4 min (17.8 min) |
 
 Synthesis runs on one core whatever the setting. A clean-clone run of
 `.ci/run` (commit e71c6d4) with an empty HOME, `CI_FLOW_THREADS=6` and
