@@ -738,3 +738,10 @@ pin, which the models take in for ``BUFx2_ASAP7_75t_R`` alone. A chip that
 drives the clocks with a stronger cell should allow about 3 ps on input
 setup and output hold at the slow corner and 1.2 ps at the fast corner, or
 time the block flat.
+
+Weaker drivers than ``BUFx12f_ASAP7_75t_R`` stay inside 3 ps. The same
+probe on R23's views at func slow, with each cell on every pin, gives as
+its most optimistic arc: ``BUFx4f_ASAP7_75t_R`` 2.0 ps (output hold,
+``reg_ack``), ``BUFx6f_ASAP7_75t_R`` 2.7 ps (output hold, ``reg_ack``),
+``BUFx8_ASAP7_75t_R`` 2.8 ps (input setup, ``reg_addr[0]``) and
+``BUFx12f_ASAP7_75t_R`` 3.1 ps (output hold, ``reg_ack``).
