@@ -203,7 +203,8 @@ passed on the final views of R17.
 - The global route's log reports 6,108 hold buffers inserted (6,105 and
   3), the final database holds 8,032 cells named `hold*` (all BUFx2 RVT,
   none before the global route). The database count is the one that
-  stands. The resizer's published source resets its count of hold buffers
+  stands. In the trial databases of run record R20, T1's count equals its
+  log line and T2's (8,032, the release tree's) does not. The resizer's published source resets its count of hold buffers
   to zero whenever it takes back an insertion that broke setup or slew,
   so its log line counts only the buffers after the last such rollback;
   OpenROAD's pull request "rsz: fix hold-buffer count reset on
@@ -236,7 +237,8 @@ passed on the final views of R17.
   match sign-off at the specification's driver (`BUFx2_ASAP7_75t_R`) and
   load (4 fF). An input's setup and hold do not follow its transition, and
   with `BUFx12f_ASAP7_75t_R` on every pin they are up to 3.1 ps optimistic
-  at func slow and 1.2 ps at func fast (Table 14 there). The paths that
+  at func slow and 1.2 ps at func fast (Table 14 there); with
+  `BUFx4f`, `BUFx6f` or `BUFx8` they stay within 2.8 ps at func slow. The paths that
   only `set_max_delay` bounds have no arc; the chip bounds them itself.
 - The block's IR drop (2.54% on the worst rail at R22 and R23) leaves little of the 3% for the chip
   grid; the integration notes say what the chip must do about it.
