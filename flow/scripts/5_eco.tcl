@@ -2,7 +2,8 @@
 # 5_eco.tcl : threshold-voltage repair on the routed database, from extracted wires
 # ---------------------------------------------------------------------------
 # The last setup and slew misses are repaired by swapping cells to a faster threshold voltage of the
-# same cell (R to L to SL). ASAP7's flavours of a cell share one footprint and the same pins, so a swap
+# same cell (R to L to SL); then data cells with setup slack to spare go back to a slower one for power
+# (section Power recovery). ASAP7's flavours of a cell share one footprint and the same pins, so a swap
 # moves no cell and changes no wire: the detailed route stays as it is, and only the fill and the GDS
 # are made again. An earlier form of this stage resized and buffered and then routed the touched nets
 # again; on R12's routed database its ECO route reported 5.8 million violations in its first iteration
@@ -186,6 +187,114 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
     if {!$swapped} break
 }
 foreach pin [slew_violators] { puts "slew left over [format %.0f $slew_limit] ps: $pin" }
+
+# ===========================================================================
+# Power recovery
+# ===========================================================================
+# At TT the kit's SLVT cells take 1.3 to 2.0 times the internal energy of their RVT flavours, and LVT
+# cells 1.08 to 1.33 times (Liberty, a mid-table entry of NAND2x1, INVx1, XOR2x1, AO22x1 and others),
+# with 4 to 9% more input capacitance; the repairs before this stage made cells faster wherever a path
+# needed it at some stage, and on the routed wires many of those paths have setup slack to spare. Each
+# pass swaps every data cell whose worst setup slack at the slow corner is above eco_power_margin to
+# its next slower flavour (SL to L, L to R), then puts back the swaps on each path that falls inside the
+# setup margin or misses hold, and bars those cells; a driver whose pin then exceeds the slew limit is
+# put back too. Cells of the clock network, cells this stage made faster, and cells put back once are
+# never swapped.
+proc slower_master {master} {
+    set name [$master getName]
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $name -> stem flavour]} { return "" }
+    set next [[ord::get_db] findMaster ${stem}[dict get {SL L L R} $flavour]]
+    if {$next eq "NULL"} { return "" }
+    return $next
+}
+
+proc worst_setup_slack {inst} {
+    set worst ""
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set slack [get_property [get_pins [pin_name $iterm]] slack_max]
+        if {[string match -nocase *inf* $slack]} continue
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+proc pin_name {iterm} {
+    return "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+}
+
+set recovered {}
+proc put_back_recovered {paths} {
+    global recovered barred
+    set restored 0
+    foreach path $paths {
+        foreach inst [path_instances $path] {
+            set name [$inst getName]
+            if {![dict exists $recovered $name]} continue
+            swap_to $inst [dict get $recovered $name]
+            dict unset recovered $name
+            dict set barred $name 1
+            incr restored
+        }
+    }
+    return $restored
+}
+
+if {$eco_power_recovery} {
+    for {set pass 1} {$pass <= $eco_power_passes} {incr pass} {
+        # Slacks are read before any swap of the pass, so the timer updates once.
+        set chosen {}
+        foreach inst [[block] getInsts] {
+            set name [$inst getName]
+            if {[dict exists $barred $name] || [dict exists $original $name]} continue
+            set next [slower_master [$inst getMaster]]
+            if {$next eq "" || [in_clock_network $inst]} continue
+            set slack [worst_setup_slack $inst]
+            if {$slack eq "" || $slack < $eco_power_margin} continue
+            lappend chosen [list $inst $next]
+        }
+        set swapped 0
+        foreach pair $chosen {
+            lassign $pair inst next
+            set name [$inst getName]
+            if {![dict exists $recovered $name]} { dict set recovered $name [$inst getMaster] }
+            swap_to $inst $next
+            incr swapped
+        }
+        set setup_back [put_back_recovered [failing_paths max slow $eco_setup_margin]]
+        set hold_back [put_back_recovered [failing_paths min fast 0]]
+        set slew_back 0
+        foreach pin [slew_violators] {
+            set iterm [[block] findITerm $pin]
+            if {$iterm eq "NULL"} continue
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set name [[$driver getInst] getName]
+            if {![dict exists $recovered $name]} continue
+            swap_to [$driver getInst] [dict get $recovered $name]
+            dict unset recovered $name
+            dict set barred $name 1
+            incr slew_back
+        }
+        puts [format "power pass %d: %d cells above %.0f ps swapped slower, %d put back for setup, %d for hold, %d for slew; setup WNS %.1f ps, hold WNS %.1f ps" \
+            $pass $swapped $eco_power_margin $setup_back $hold_back $slew_back \
+            [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}] \
+            [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]]
+        if {!$swapped} break
+    }
+    # One path an endpoint is read at a time, so a put-back can leave a second path inside the margin:
+    # put back until no path inside the setup margin or missing hold holds a recovered cell.
+    for {set round 1} {$round <= 20} {incr round} {
+        set back [expr {[put_back_recovered [failing_paths max slow $eco_setup_margin]] + [put_back_recovered [failing_paths min fast 0]]}]
+        if {!$back} break
+        puts [format "power put-back round %d: %d cells; setup WNS %.1f ps, hold WNS %.1f ps" $round $back \
+            [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}] \
+            [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]]
+    }
+    # Recovered cells join the stage's swaps.
+    dict for {name master} $recovered { dict set original $name $master }
+    puts "power recovery: [dict size $recovered] cells swapped slower"
+}
 
 # ===========================================================================
 # Clock pin slew

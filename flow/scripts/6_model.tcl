@@ -6,16 +6,34 @@
 #
 #   MODEL_STEP=block  the routed block with its SPEF and the mode's sign-off SDC, at MODEL_CORNER alone:
 #                     the required time at each input, the arrival and transition at each output for a
-#                     range of loads, the capacitance of each port's net, the reference registers.
+#                     range of loads, the capacitance of each port's net, the reference registers; the
+#                     clocked times once for each cell of pin_drivers on the clock pins.
 #   MODEL_STEP=pins   a chip of one instance that holds a stub of the model (pins and capacitances, no
-#                     arcs): the arrival at each of the instance's input pins behind the specification's
-#                     driver, with the specification's derates.
+#                     arcs): the arrival and transition at each of the instance's input pins behind each
+#                     cell of pin_drivers, with the specification's derates.
 #
 # Why the second session: a chip timer sees each pin of the model as a lumped capacitance, while the
 # block's port nets have resistance. The clk net runs from its pin to two buffers, one about 150 um away, so
 # behind the BUFx2_ASAP7_75t_R driver of the specification the block's own clock arrives 16 ps later
 # (late) and 7 ps earlier (early) than a timer computes into the lumped load (run R16 at SS). The
 # model's arcs count from the pin's arrival as the chip computes it, so they take that difference in.
+#
+# Each arc related to a clock pin is a table over the transition at that pin. The root buffer beside
+# each clock pin follows the transition that the chip's driver gives it: with BUFx12f_ASAP7_75t_R in
+# place of the specification's driver on every pin, the scalar arcs of release 1.2 were 3.1 ps
+# optimistic at func slow (output hold at reg_ack, Willet-FEC Integration, section 12.5). Both steps
+# therefore time the clock pins behind each cell of pin_drivers, the specification's driver first, with
+# the specification's driver on every other input, and the model takes the transition that the chip
+# computes at its clock pin behind each cell as the tables' index. At the specification's driver the
+# arcs are the block's own times, as before; elsewhere the chip interpolates. The probe cells of the
+# integration notes (BUFx4f, BUFx6f, BUFx8 and BUFx12f) are deliberately not among pin_drivers, so that
+# the probe measures the interpolation.
+#
+# The inputs' own driver is not an index. The data pins' nets are long, and what a driver changes there
+# is mostly its delay into the net's resistance against the lumped load the chip sees, not the
+# transition: timed the same way behind each cell of pin_drivers, two cells gave in_data[25] transitions
+# 0.0007 ps apart and setup times 0.09 ps apart, and the interpolated constraints were up to 13 ps
+# optimistic and 388 ps pessimistic with BUFx12f_ASAP7_75t_R (trial on R24's views, run record R25).
 #
 # Both sessions run one corner alone: with two corners loaded, a model of the fast corner took the slow
 # corner's clock-to-output (seen with write_timing_model in R09).
@@ -42,6 +60,10 @@ set lef      [setting MODEL_LEF $build_dir/$top.lef]
 # chip that loads an output with it reads the block's own timing without interpolation.
 set loads {1 2 4 8 16 32 64}
 set specification_load 4
+
+# Drivers at which the pins are timed, weakest first; the first is the specification's.
+set pin_drivers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set specification_driver [lindex $pin_drivers 0]
 
 proc fail {message} {
     puts "MODEL FAIL: $message"
@@ -110,10 +132,11 @@ if {$step eq "block"} {
         dict set clock_ports $port $name
         emit $file clock $name $port [ps [get_property $clock period]]
     }
-    foreach key [lsort [array names ::clock_arrival::chosen]] {
-        lassign [split $key ,] clock label
-        set pin $::clock_arrival::chosen($key)
-        emit $file reference $clock $label [ps [get_property $pin arrival_max_rise]] [ps [get_property $pin arrival_min_rise]]
+    set clock_port_objects [get_ports [dict keys $clock_ports]]
+    set index 0
+    foreach driver $pin_drivers {
+        emit $file driver $index $driver
+        incr index
     }
 
     set inputs {}
@@ -140,6 +163,30 @@ if {$step eq "block"} {
     # One capture clock and rising edge per port. Paths bounded by set_max_delay alone (the asynchronous
     # resets, and scan_enable into the reg_clk flops in shift) are left to the chip's SDC: the model has
     # no arc for them, and the table lists their worst slack.
+    proc required_times {port} {
+        set pin [port_pin $port]
+        set required {}
+        foreach side {max min} {
+            foreach rf {rise fall} {
+                set worst {}
+                foreach end [sta::find_timing_paths -${rf}_from [get_ports $port] -path_delay $side \
+                                 -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+                    if {[$end is_path_delay]} continue
+                    set slack [sta::time_sta_ui [$end slack]]
+                    if {$worst eq "" || $slack < $worst} { set worst $slack }
+                }
+                if {$worst eq ""} { fail "input $port has no clocked $side path from a $rf transition" }
+                set arrival [get_property $pin arrival_${side}_$rf]
+                lappend required [ps [expr {$side eq "max" ? $arrival + $worst : $arrival - $worst}]]
+            }
+        }
+        return $required
+    }
+
+    # Classification with the specification's driver on every pin.
+    set_driving_cell -lib_cell $specification_driver -pin Y $clock_port_objects
+    set clocked_inputs {}
+    set first_required {}
     foreach port $inputs {
         set pin [port_pin $port]
         set captures {}
@@ -184,12 +231,8 @@ if {$step eq "block"} {
                 if {![dict exists $required $side $rf]} { fail "input $port has no clocked $side path from a $rf transition" }
             }
         }
-        # Launch and capture on the rising edge: setup is checked one period after the launch.
-        set row [list input $port $clock [ps [get_property [get_clocks $clock] period]]]
-        foreach side {max min} {
-            foreach rf {rise fall} { lappend row [ps [dict get $required $side $rf]] }
-        }
-        emit $file {*}$row
+        dict set clocked_inputs $port $clock
+        dict set first_required $port [lmap side {max max min min} rf {rise fall rise fall} { ps [dict get $required $side $rf] }]
     }
 
     # Outputs: the launching clock, then arrival and transition at each load, late and early.
@@ -211,19 +254,41 @@ if {$step eq "block"} {
         dict set launches $port [lindex [dict keys $clocks] 0]
     }
     set timed_outputs [dict keys $launches]
-    foreach load $loads {
-        if {[llength $timed_outputs]} { set_load -pin_load $load [get_ports $timed_outputs] }
-        foreach port $timed_outputs {
-            set pin [port_pin $port]
-            set row [list output $port [dict get $launches $port] $load]
-            foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall
-                              slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
-                lappend row [ps [get_property $pin $property]]
-            }
-            emit $file {*}$row
+
+    # The clocked times behind each driver of the clock pins, the inputs behind the specification's:
+    # reference registers, required times at the inputs (launch and capture on the rising edge: setup is
+    # checked one period after the launch), and the outputs at each load. Rows name the clock pins'
+    # driver.
+    set index 0
+    foreach driver $pin_drivers {
+        set_driving_cell -lib_cell $driver -pin Y $clock_port_objects
+        foreach key [lsort [array names ::clock_arrival::chosen]] {
+            lassign [split $key ,] clock label
+            set pin $::clock_arrival::chosen($key)
+            emit $file reference $clock $label $index [ps [get_property $pin arrival_max_rise]] \
+                [ps [get_property $pin arrival_min_rise]]
         }
+        dict for {port clock} $clocked_inputs {
+            set required [expr {$index ? [required_times $port] : [dict get $first_required $port]}]
+            emit $file input $port $clock [ps [get_property [get_clocks $clock] period]] $index {*}$required
+        }
+        foreach load $loads {
+            if {[llength $timed_outputs]} { set_load -pin_load $load [get_ports $timed_outputs] }
+            foreach port $timed_outputs {
+                set pin [port_pin $port]
+                set row [list output $port [dict get $launches $port] $index $load]
+                foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall
+                                  slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
+                    lappend row [ps [get_property $pin $property]]
+                }
+                emit $file {*}$row
+            }
+        }
+        if {[llength $timed_outputs]} { set_load -pin_load $specification_load [get_ports $timed_outputs] }
+        incr index
     }
-    if {[llength $timed_outputs]} { set_load -pin_load $specification_load [get_ports $timed_outputs] }
+    set_driving_cell -lib_cell $specification_driver -pin Y $clock_port_objects
+
     close $file
     puts "block measurements of $mode at $corner in $table"
     exit 0
@@ -277,21 +342,35 @@ if {$step eq "pins"} {
         create_clock -name $name -period $period [get_ports $port]
     }
     set_propagated_clock [all_clocks]
-    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+    set_driving_cell -lib_cell $specification_driver -pin Y [all_inputs]
     set_timing_derate -early 0.95 -cell_delay -net_delay
     set_timing_derate -late  1.05 -cell_delay -net_delay
     dict for {port clock} $capture { set_input_delay 0 -clock $clock [get_ports $port] }
     # Builds the timing graph; a property read before it crashes the timer.
     sta::worst_slack_cmd max
 
+    # Arrival and transition at each input pin behind each driver: late rise and fall, early rise and
+    # fall, for each. The clock pins and the other inputs take the driver in turn; the model reads the
+    # other inputs behind the specification's driver only, and the rest is kept for the run records.
     set file [open $table w]
-    foreach port $input_ports {
-        set pin [get_pins "u_block/$port"]
-        set row [list pin $port]
-        foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
-            lappend row [ps [get_property $pin $property]]
+    set data_ports [lmap port $input_ports { expr {[dict exists $clocks $port] ? [continue] : $port} }]
+    set index 0
+    foreach driver $pin_drivers {
+        foreach {kind ports} [list clock_pin [dict keys $clocks] pin $data_ports] {
+            if {![llength $ports]} continue
+            set_driving_cell -lib_cell $driver -pin Y [get_ports $ports]
+            foreach port $ports {
+                set pin [get_pins "u_block/$port"]
+                set row [list $kind $port $index]
+                foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall
+                                  slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
+                    lappend row [ps [get_property $pin $property]]
+                }
+                emit $file {*}$row
+            }
+            set_driving_cell -lib_cell $specification_driver -pin Y [get_ports $ports]
         }
-        emit $file {*}$row
+        incr index
     }
     close $file
     puts "pin arrivals of the stub model of $mode at $corner in $table"

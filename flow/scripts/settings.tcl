@@ -190,3 +190,12 @@ set grt_cap_margin   20
 set eco_setup_margin 10
 set eco_slew_margin  5
 set eco_passes       6
+# Power recovery (5_eco.tcl): data cells whose worst setup slack at the slow corner, on the stage's own
+# extraction, is at least eco_power_margin ps go to their next slower threshold voltage, for at most
+# eco_power_passes passes; the setup margin above, hold and slew then put back what they need. It is
+# off in the release: tried on R24's detailed route (run record R25) it swapped 15,899 cells slower and
+# took the SLVT share from 7.5% to 0.8%, but saved 0.5 mW of the 1.0 mW that the power target needs and
+# took sign-off setup at func SS from +22.1 to +1.6 ps.
+set eco_power_recovery 0
+set eco_power_margin   40
+set eco_power_passes   3

@@ -23,6 +23,15 @@
 # model's clock pin and driver_*(P) at its input pin P in the chip of one instance (the 'pins' table).
 # A chip that drives the pins as the specification does (BUFx2_ASAP7_75t_R) and leaves the model out
 # of its derates therefore gets the block's sign-off slack at every port.
+#
+# The block is timed behind each driver that 6_model.tcl lists (pin_drivers) on its clock pins, the other
+# inputs keeping the specification's, and the chip of one instance gives the arrival and transition at
+# each clock pin behind each of them. Every arc related to a clock pin is therefore a table over the
+# transition at that pin as the chip computes it: the clock-to-output arcs over the transition and the
+# load, the setup and hold constraints over the transition (related_pin_transition), and the clock tree
+# paths over the transition. The early model indexes by early transitions and the late one by late
+# transitions, but a constraint takes the capture clock's: early for setup, late for hold. The inputs'
+# own driver is not an index (6_model.tcl says why).
 import argparse
 import gzip
 import re
@@ -61,11 +70,6 @@ def number(value):
     return f"{value:.4f}"
 
 
-def scalar(name, value, indent):
-    pad = " " * indent
-    return [f"{pad}{name}(scalar) {{", f'{pad}  values("{number(value)}");', f"{pad}}}"]
-
-
 def table(name, template, index, values, indent):
     pad = " " * indent
     return [f"{pad}{name}({template}) {{",
@@ -74,62 +78,121 @@ def table(name, template, index, values, indent):
             f"{pad}}}"]
 
 
+def table_2d(name, template, index_1, index_2, rows, indent):
+    pad = " " * indent
+    lines = [f"{pad}{name}({template}) {{",
+             f'{pad}  index_1("{", ".join(number(v) for v in index_1)}");',
+             f'{pad}  index_2("{", ".join(number(v) for v in index_2)}");',
+             f"{pad}  values("]
+    for k, row in enumerate(rows):
+        lines.append(f'{pad}    "{", ".join(number(v) for v in row)}"' + (", \\" if k < len(rows) - 1 else ""))
+    lines += [f"{pad}  );", f"{pad}}}"]
+    return lines
+
+
 class Model:
     def __init__(self, block, pins):
         self.corner = block["corner"][0][0]
         self.mode = block["mode"][0][0]
+        self.drivers = {int(index): cell for index, cell in block["driver"]}
+        if sorted(self.drivers) != list(range(len(self.drivers))) or len(self.drivers) < 2:
+            raise SystemExit("MODEL FAIL: the block table lists no set of clock pin drivers from index 0")
         self.clocks = {port: (name, float(period)) for name, port, period in block["clock"]}
         self.clock_ports = {name: port for port, (name, _) in self.clocks.items()}
-        self.references = {clock: (pin, float(late), float(early)) for clock, pin, late, early in block["reference"]}
+        self.references = {}
+        for clock, pin, index, late, early in block["reference"]:
+            self.references.setdefault(clock, {"pin": pin, "late": {}, "early": {}})
+            self.references[clock]["late"][int(index)] = float(late)
+            self.references[clock]["early"][int(index)] = float(early)
         self.ports = {}
         for port, direction, low, high in block["cap"]:
             self.ports[port] = {"direction": direction, "cap": (float(low), float(high))}
         self.none = {port: (reason, value) for port, reason, value in block["none"]}
         self.bounded = {(port, side): float(slack) for port, side, slack in block["bounded"]}
         self.inputs = {}
-        for port, clock, edge, *times in block["input"]:
+        for port, clock, edge, index, *times in block["input"]:
             setup_rise, setup_fall, hold_rise, hold_fall = map(float, times)
-            self.inputs[port] = {"clock": clock, "edge": float(edge),
-                                 "setup": {"rise": setup_rise, "fall": setup_fall},
-                                 "hold": {"rise": hold_rise, "fall": hold_fall}}
-        self.outputs = defaultdict(lambda: {"clock": None, "loads": []})
-        for port, clock, load, *times in block["output"]:
+            entry = self.inputs.setdefault(port, {"clock": clock, "edge": float(edge), "setup": {}, "hold": {}})
+            entry["setup"][int(index)] = {"rise": setup_rise, "fall": setup_fall}
+            entry["hold"][int(index)] = {"rise": hold_rise, "fall": hold_fall}
+        self.outputs = defaultdict(lambda: {"clock": None, "times": defaultdict(list)})
+        for port, clock, index, load, *times in block["output"]:
             entry = self.outputs[port]
             entry["clock"] = clock
-            entry["loads"].append((float(load), list(map(float, times))))
+            entry["times"][int(index)].append((float(load), list(map(float, times))))
         for entry in self.outputs.values():
-            entry["loads"].sort()
-        self.pins = {}
-        for port, *times in (pins or {}).get("pin", []):
-            late_rise, late_fall, early_rise, early_fall = map(float, times)
-            self.pins[port] = {"late": {"rise": late_rise, "fall": late_fall},
-                               "early": {"rise": early_rise, "fall": early_fall}}
+            for rows in entry["times"].values():
+                rows.sort()
+        drivers = sorted(self.drivers)
+        for what, table in (("reference", {c: r["late"] for c, r in self.references.items()}),
+                            ("input", {p: e["setup"] for p, e in self.inputs.items()}),
+                            ("output", {p: e["times"] for p, e in self.outputs.items()})):
+            for name, measured in table.items():
+                if sorted(measured) != drivers:
+                    raise SystemExit(f"MODEL FAIL: {what} {name} is not measured behind every driver")
+        # Arrival and transition at each pin of the chip of one instance behind each driver.
+        self.pins = defaultdict(dict)
+        self.clock_pins = defaultdict(dict)
+        for kind, target in (("pin", self.pins), ("clock_pin", self.clock_pins)):
+            for port, index, *times in (pins or {}).get(kind, []):
+                late_rise, late_fall, early_rise, early_fall, slew_late_rise, slew_late_fall, slew_early_rise, slew_early_fall = \
+                    map(float, times)
+                target[port][int(index)] = {"late": {"rise": late_rise, "fall": late_fall},
+                                            "early": {"rise": early_rise, "fall": early_fall},
+                                            "slew_late": {"rise": slew_late_rise, "fall": slew_late_fall},
+                                            "slew_early": {"rise": slew_early_rise, "fall": slew_early_fall}}
         for port in self.ports:
             if port not in self.clocks and port not in self.inputs and port not in self.outputs and port not in self.none:
                 raise SystemExit(f"MODEL FAIL: port {port} has no measurement")
 
-    def clock_pin(self, clock, side):
-        return self.pins[self.clock_ports[clock]][side]["rise"]
+    def sorted_slews(self, what, slews):
+        """Driver indices by rising transition, and those transitions; they must rise strictly, or the
+        table has no index."""
+        indices = sorted(slews, key=lambda index: slews[index])
+        values = [round(slews[index], 4) for index in indices]
+        if any(b <= a for a, b in zip(values, values[1:])):
+            raise SystemExit(f"MODEL FAIL: the drivers give no rising series of transitions at {what}: {values}")
+        return indices, values
+
+    def order(self, clock, side):
+        port = self.clock_ports[clock]
+        return self.sorted_slews(f"{port} ({side})", {k: self.clock_pins[port][k][f"slew_{side}"]["rise"] for k in self.drivers})
+
+    def clock_pin(self, clock, side, index):
+        return self.clock_pins[self.clock_ports[clock]][index][side]["rise"]
 
     def input_arcs(self, port):
+        """Setup over the early transition at the clock pin, hold over the late one; the input behind the
+        specification's driver."""
         entry = self.inputs[port]
         clock = entry["clock"]
-        driver = self.pins[port]
-        setup = {rf: entry["edge"] + self.clock_pin(clock, "early") - driver["late"][rf] - entry["setup"][rf]
-                 for rf in ("rise", "fall")}
-        hold = {rf: entry["hold"][rf] + driver["early"][rf] - self.clock_pin(clock, "late") for rf in ("rise", "fall")}
-        return clock, setup, hold
+        pin = self.pins[port][0]
+        setup_order, setup_index = self.order(clock, "early")
+        hold_order, hold_index = self.order(clock, "late")
+        setup = {rf: [entry["edge"] + self.clock_pin(clock, "early", k) - pin["late"][rf] - entry["setup"][k][rf]
+                      for k in setup_order] for rf in ("rise", "fall")}
+        hold = {rf: [entry["hold"][k][rf] + pin["early"][rf] - self.clock_pin(clock, "late", k) for k in hold_order]
+                for rf in ("rise", "fall")}
+        return clock, (setup_index, setup), (hold_index, hold)
 
     def output_arcs(self, port, side):
         entry = self.outputs[port]
         clock = entry["clock"]
-        start = self.clock_pin(clock, side)
-        loads = [load for load, _ in entry["loads"]]
+        indices, slews = self.order(clock, side)
+        loads = [load for load, _ in entry["times"][0]]
         # Columns: arrival late rise, late fall, early rise, early fall, slew late rise, late fall, early rise, early fall
         offset = 0 if side == "late" else 2
-        delay = {rf: [times[offset + k] - start for _, times in entry["loads"]] for k, rf in enumerate(("rise", "fall"))}
-        slew = {rf: [times[4 + offset + k] for _, times in entry["loads"]] for k, rf in enumerate(("rise", "fall"))}
-        return clock, loads, delay, slew
+        delay, slew = {}, {}
+        for k, rf in enumerate(("rise", "fall")):
+            delay[rf] = [[times[offset + k] - self.clock_pin(clock, side, index) for _, times in entry["times"][index]]
+                         for index in indices]
+            slew[rf] = [[times[4 + offset + k] for _, times in entry["times"][index]] for index in indices]
+        return clock, slews, loads, delay, slew
+
+    def tree_path(self, clock, side):
+        indices, slews = self.order(clock, side)
+        reference = self.references[clock][side]
+        return slews, [reference[index] - self.clock_pin(clock, side, index) for index in indices]
 
 
 def pin_lines(model, port, side, stub, indent):
@@ -146,35 +209,37 @@ def pin_lines(model, port, side, stub, indent):
         lines.append(f"{pad}  clock : true;")
         if not stub:
             name = model.clocks[port][0]
-            _, late, early = model.references[name]
-            start_late, start_early = model.clock_pin(name, "late"), model.clock_pin(name, "early")
-            for role, value in (("min_clock_tree_path", early - start_early), ("max_clock_tree_path", late - start_late)):
+            for role, tree_side in (("min_clock_tree_path", "early"), ("max_clock_tree_path", "late")):
+                slews, values = model.tree_path(name, tree_side)
                 lines += [f"{pad}  timing() {{", f"{pad}    timing_type : {role};", f"{pad}    timing_sense : positive_unate;"]
-                lines += scalar("cell_rise", value, indent + 4)
+                lines += table("cell_rise", "clock_transition", slews, values, indent + 4)
                 lines += [f"{pad}  }}"]
     elif not stub and port in model.inputs:
         clock, setup, hold = model.input_arcs(port)
-        for role, values in (("setup_rising", setup), ("hold_rising", hold)):
+        for role, arcs in (("setup_rising", setup), ("hold_rising", hold)):
             lines += [f"{pad}  timing() {{", f'{pad}    related_pin : "{model.clock_ports[clock]}";',
                       f"{pad}    timing_type : {role};"]
-            lines += scalar("rise_constraint", values["rise"], indent + 4)
-            lines += scalar("fall_constraint", values["fall"], indent + 4)
+            slews, values = arcs
+            for rf in ("rise", "fall"):
+                lines += table(f"{rf}_constraint", "clock_constraint", slews, values[rf], indent + 4)
             lines += [f"{pad}  }}"]
     elif not stub and port in model.outputs:
-        clock, loads, delay, slew = model.output_arcs(port, side)
+        clock, slews, loads, delay, slew = model.output_arcs(port, side)
         lines += [f"{pad}  timing() {{", f'{pad}    related_pin : "{model.clock_ports[clock]}";',
                   f"{pad}    timing_type : rising_edge;", f"{pad}    timing_sense : non_unate;"]
-        lines += table("cell_rise", "load", loads, delay["rise"], indent + 4)
-        lines += table("rise_transition", "load", loads, slew["rise"], indent + 4)
-        lines += table("cell_fall", "load", loads, delay["fall"], indent + 4)
-        lines += table("fall_transition", "load", loads, slew["fall"], indent + 4)
+        lines += table_2d("cell_rise", "clock_load", slews, loads, delay["rise"], indent + 4)
+        lines += table_2d("rise_transition", "clock_load", slews, loads, slew["rise"], indent + 4)
+        lines += table_2d("cell_fall", "clock_load", slews, loads, delay["fall"], indent + 4)
+        lines += table_2d("fall_transition", "clock_load", slews, loads, slew["fall"], indent + 4)
         lines += [f"{pad}  }}"]
     lines.append(f"{pad}}}")
     return lines
 
 
 def library(model, side, stub, voltage, temperature, area, name, top):
-    loads = sorted({load for entry in model.outputs.values() for load, _ in entry["loads"]}) or [4.0]
+    loads = sorted({load for entry in model.outputs.values() for rows in entry["times"].values() for load, _ in rows}) or [4.0]
+    # The templates' own indices are placeholders: every table gives its own.
+    slews = [1.0, 2.0]
     lines = [f"/* {name}: {'stub ' if stub else ''}timing model of {top}, mode {model.mode}, corner {model.corner}, "
              f"{side} arrivals. Generated by flow/scripts/write_model.py from the routed block; do not edit. */",
              f"library ({name}) {{",
@@ -199,9 +264,19 @@ def library(model, side, stub, voltage, temperature, area, name, top):
              f"  nom_temperature : {temperature};",
              f"  voltage_map (VDD, {voltage});",
              "  voltage_map (VSS, 0.0);",
-             "  lu_table_template (load) {",
-             "    variable_1 : total_output_net_capacitance;",
-             f'    index_1("{", ".join(number(v) for v in loads)}");',
+             "  lu_table_template (clock_load) {",
+             "    variable_1 : input_net_transition;",
+             "    variable_2 : total_output_net_capacitance;",
+             f'    index_1("{", ".join(number(v) for v in slews)}");',
+             f'    index_2("{", ".join(number(v) for v in loads)}");',
+             "  }",
+             "  lu_table_template (clock_transition) {",
+             "    variable_1 : input_net_transition;",
+             f'    index_1("{", ".join(number(v) for v in slews)}");',
+             "  }",
+             "  lu_table_template (clock_constraint) {",
+             "    variable_1 : related_pin_transition;",
+             f'    index_1("{", ".join(number(v) for v in slews)}");',
              "  }"]
     buses = defaultdict(list)
     singles = []
@@ -254,7 +329,8 @@ def main():
     pins = read_table(args.pins) if args.pins else None
     model = Model(block, pins)
     if not args.stub:
-        missing = [port for port in list(model.inputs) + list(model.clocks) if port not in model.pins]
+        missing = [port for port in model.inputs if 0 not in model.pins.get(port, {})]
+        missing += [port for port in model.clocks if sorted(model.clock_pins.get(port, {})) != sorted(model.drivers)]
         if missing:
             raise SystemExit(f"MODEL FAIL: no pin arrival for {', '.join(missing)}")
     voltage, temperature = operating_point(args.libs.split())

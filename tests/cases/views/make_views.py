@@ -80,12 +80,15 @@ def plant_faults(source, out, top, pin, output):
     assert moved != lef
     (folder / f"{top}.lef").write_text(moved)
 
-    # The input's setup constraint 10 ps smaller in the late model of func at the slow corner: 10 ps optimistic.
+    # The input's setup constraint 10 ps smaller, at every clock transition, in the late model of func at
+    # the slow corner: 10 ps optimistic.
     folder = copy_views(source, out, "optimistic_arc", top)
     late = folder / f"{top}_func_slow_late.lib"
     text = late.read_text()
-    shifted = re.sub(rf'(pin\("{name}"\).*?timing_type : setup_rising;\s*rise_constraint\(scalar\) \{{\s*values\(")([-\d.]+)',
-                     lambda m: f"{m.group(1)}{float(m.group(2)) - 10:.4f}", text, count=1, flags=re.S)
+    arc = re.search(rf'pin\("{name}"\).*?timing_type : setup_rising;\s*rise_constraint\(\w+\) \{{.*?values\((.*?)\);', text, flags=re.S)
+    assert arc
+    values = re.sub(r"-?\d+\.\d+", lambda m: f"{float(m.group(0)) - 10:.4f}", arc.group(1))
+    shifted = text[:arc.start(1)] + values + text[arc.end(1):]
     assert shifted != text
     late.write_text(shifted)
 
