@@ -28,7 +28,10 @@ R22's figures are R23's too. The clock, power and driver figures (Tables
 6, 10 and 14) are R22's, and the clock report and driver probe were run
 again on R23 with the same results; the other
 tables name their run, and those of R16 and R17 describe what release 1.2
-keeps (outline, pins, grid) or were not measured again.
+keeps (outline, pins, grid) or were not measured again. Release 1.3 (run
+R26, one ``make signoff`` from a clean checkout) rebuilt release 1.2's
+final database byte for byte and changed the timing models of section 12
+only; the model and driver figures there name their run.
 
 Outline and orientation
 =======================
@@ -496,7 +499,9 @@ session that writes a view of one corner loads that corner alone.
        holds the early clock-to-output and transition of each output, the
        late model the late ones; both hold the setup and hold constraint
        of each input and the capacitance of each input pin (the least in the
-       early model, the greatest in the late one); ``VDD`` and ``VSS`` are
+       early model, the greatest in the late one); every arc related to a
+       clock pin is a table over that pin's transition (release 1.3 on);
+       ``VDD`` and ``VSS`` are
        ``pg_pin`` of type ``primary_power`` and ``primary_ground``, and every
        signal pin names them as its related power and ground pins
    * - ``willet_fec_MODE_CORNER.sdc``
@@ -535,12 +540,26 @@ chip of one instance holding the models' pins and capacitances, measures
 that arrival and the arrival at each input pin, and the models take the
 difference in.
 
-The models therefore match sign-off (within 0.002 ps on R17) for a chip
-that drives the pins as the specification does (``BUFx2_ASAP7_75t_R`` on every input, 4 fF on every
-output). The constraints of an input do not depend on its transition (one
-value for a rising and one for a falling edge), and the correction at the clock pin is
-that of the specification's driver; the outputs follow the load. Section
-12.5 gives what another driver does.
+The models therefore match sign-off (within 0.002 ps on R17 and on R26)
+for a chip that drives the pins as the specification does
+(``BUFx2_ASAP7_75t_R`` on every input, 4 fF on every output).
+
+From release 1.3 the block step and the chip of one instance are run once
+for each of five drivers of the clock pins, ``BUFx2``, ``BUFx3``,
+``BUFx5``, ``BUFx10`` and ``BUFx24`` (``_ASAP7_75t_R``; the first is the
+specification's), the other inputs keeping the specification's driver. The
+root buffer beside each clock pin is faster behind a sharper transition, so
+every arc related to a clock pin is a table over the transition at that pin
+as the chip computes it behind each of the five: the clock-to-output arcs
+over the transition and the load, the setup and hold constraints and the
+clock tree paths over the transition (``related_pin_transition`` and
+``input_net_transition``). A constraint reads the capture clock's
+transition, the early one for setup and the late one for hold. Between and
+beyond the five the chip's timer interpolates. The constraints of an input
+do not depend on the input's own transition (one table for a rising and
+one for a falling edge): what another driver changes on the long data pin
+nets is mostly its delay into their resistance, which no Liberty index
+carries (run record R25). Section 12.5 gives what another driver does.
 
 Not in the models: paths bounded by ``set_max_delay`` alone, which the
 chip's SDC bounds itself (Table 13): ``rst_n`` and ``reg_rst_n`` into
@@ -704,44 +723,55 @@ Another driver
 The models are exact for the specification's driver and load, which is
 what the check times. ``tests/cases/views/probe_driver.sh`` runs the same
 comparison with another cell driving every input and clock pin, in the
-sign-off SDC and the hand-off SDC alike. With ``BUFx12f_ASAP7_75t_R`` in
-func (R22's views, 960 arcs at each corner) the models differ from the
-block as Table 14 gives: the model's slack less the block's, so that above
-zero is optimism.
+sign-off SDC and the hand-off SDC alike. Table 14 gives the model's slack
+less the block's, so that above zero is optimism, with
+``BUFx12f_ASAP7_75t_R`` on R26's views (release 1.3) and on R22's (release
+1.2, scalar arcs).
 
-.. list-table:: Table 14. Models against the block with ``BUFx12f_ASAP7_75t_R`` driving every pin: most optimistic and most pessimistic difference (probe on R22's views)
+.. list-table:: Table 14. Models against the block with ``BUFx12f_ASAP7_75t_R`` driving every pin: most optimistic and most pessimistic difference
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 20 20 20 20 20
 
    * - Arc
-     - func slow
-     - func fast
+     - func slow, release 1.3
+     - func fast, release 1.3
+     - func slow, release 1.2
+     - func fast, release 1.2
    * - Input setup
+     - -1.3 ps (``in_data[0]``, fall) to -2.6 ps (``in_data[46]``, rise)
+     - -0.5 ps (``reg_addr[0]``, fall) to -0.9 ps (``in_data[47]``, rise)
      - +2.1 ps (``reg_addr[0]``, fall) to +0.6 ps (``in_data[46]``, rise)
      - +0.8 ps (``reg_addr[0]``, fall) to +0.3 ps (``in_data[47]``, rise)
    * - Input hold
+     - -0.1 ps (``reg_req``, rise) to -1.5 ps (``in_data[0]``, fall)
+     - +0.8 ps (``in_data[47]``, rise) to +0.5 ps (``in_data[0]``, fall)
      - -2.5 ps (``scan_in[14]``, rise) to -3.6 ps (``reg_addr[0]``, fall)
      - -0.9 ps (``scan_in[5]``, rise) to -1.3 ps (``reg_addr[0]``, fall)
    * - Output setup
+     - -1.7 ps (``reg_rdata[19]``, fall) to -2.2 ps (``out_data[19]``, rise)
+     - +0.2 ps (``reg_rdata[24]``, fall) to +0.2 ps (``scan_out[7]``, fall)
      - -4.1 ps (``scan_out[11]``, rise) to -4.3 ps (``reg_ack``, rise)
      - -1.5 ps (``scan_out[3]``, fall) to -1.6 ps (``reg_rdata[2]``, rise)
    * - Output hold
+     - -0.2 ps (``scan_out[2]``, rise) to -0.3 ps (``reg_rdata[8]``, rise)
+     - -0.1 ps (``scan_out[7]``, fall) to -0.1 ps (``reg_rdata[13]``, fall)
      - +3.1 ps (``reg_ack``, rise) to +2.9 ps (``scan_out[2]``, fall)
      - +1.2 ps (``reg_rdata[0]``, fall) to +1.1 ps (``scan_out[2]``, rise)
 
-Each clock pin now drives one buffer beside the pin, so the chip's driver
-sees a few microns of wire and one buffer input, where release 1.1's
-``clk`` net ran about 150 um to the tree and moved the arcs by up to
-10.2 ps with this driver. What is left at the slow corner (input setup and
-output hold up to 3.1 ps optimistic) is the driver's own delay into that
-pin, which the models take in for ``BUFx2_ASAP7_75t_R`` alone. A chip that
-drives the clocks with a stronger cell should allow about 3 ps on input
-setup and output hold at the slow corner and 1.2 ps at the fast corner, or
-time the block flat.
+Each clock pin drives one buffer beside the pin, whose delay follows the
+transition that the chip's driver gives it. Release 1.2's scalar arcs took
+that delay in for ``BUFx2_ASAP7_75t_R`` alone and were up to 3.1 ps
+optimistic with ``BUFx12f_ASAP7_75t_R``; release 1.3's arcs follow the
+clock pin's transition, and with this driver no arc is optimistic at func
+slow and none more than 0.8 ps at func fast. What is left sits on the
+inputs, whose own driver the models do not follow.
 
-Weaker drivers than ``BUFx12f_ASAP7_75t_R`` stay inside 3 ps. The same
-probe on R23's views at func slow, with each cell on every pin, gives as
-its most optimistic arc: ``BUFx4f_ASAP7_75t_R`` 2.0 ps (output hold,
-``reg_ack``), ``BUFx6f_ASAP7_75t_R`` 2.7 ps (output hold, ``reg_ack``),
-``BUFx8_ASAP7_75t_R`` 2.8 ps (input setup, ``reg_addr[0]``) and
-``BUFx12f_ASAP7_75t_R`` 3.1 ps (output hold, ``reg_ack``).
+Other drivers on every pin, same probe on release 1.3's views, most
+optimistic arc: at func slow ``BUFx4f_ASAP7_75t_R`` 1.1 ps (input hold,
+``in_data[47]``), ``BUFx6f_ASAP7_75t_R`` 0.9 ps (input hold, ``reg_req``)
+and ``BUFx8_ASAP7_75t_R`` 1.1 ps (input setup, ``reg_addr[0]``), against
+2.0, 2.7 and 2.8 ps on release 1.2's; at func fast ``BUFx4f_ASAP7_75t_R``
+0.4 ps (input hold, ``in_data[47]``); at shift slow ``BUFx12f_ASAP7_75t_R``
+1.3 ps (input hold, ``scan_enable``). A chip that drives the pins with any
+of these should allow about 1.5 ps on input setup and hold, or time the
+block flat.

@@ -7,9 +7,9 @@ the flow's own timing report at the stage reached (SS corner, 5% derates,
 33 ps setup uncertainty), not from ``signoff``. A record of each run that
 decided something stands beside this table. ``signoff.csv`` holds the
 main figures of a whole sign-off run; it is written by ``signoff run
-signoff/willet_fec.toml --record``, now by run R23 (the clean build of
-release 1.2; R21's and R16's before it), and later whole runs are compared
-with it.
+signoff/willet_fec.toml --record``, now by run R26 (the clean build of
+release 1.3, whose figures equal R23's for release 1.2 line for line; R21's
+and R16's before it), and later whole runs are compared with it.
 
 .. list-table:: Table 1. Runs
    :header-rows: 1
@@ -269,6 +269,42 @@ with it.
        folder, 159 minutes; then ``signoff run --release`` on its build
      - whole sign-off run: ``SIGNOFF PASS`` (28 passed), figures written to
        ``signoff.csv``; release run: ``SIGNOFF PASS`` (29 passed, record 16 of 16); final DEF equal to R22's
+     - +22.1 sign-off (func SS)
+     - 0.00
+     - +5.1 sign-off (FF)
+     - 0
+     - 0 router violations; sign-off routing, drc and lvs pass
+     - 22,008
+   * - R24
+     - 5fd51cd (the flow of release 1.2), ``make signoff`` from a clean
+       checkout with an empty build folder, on a new machine
+     - final database, views and every project check; the sign-off run was
+       killed by the out-of-memory killer beside the trials of R25
+     - +22.1 flow (func SS, repair stage)
+     - 0.00
+     - +5.1 flow (FF)
+     - 0
+     - 0 router violations
+     - 22,008
+   * - R25
+     - 45286ca and its working tree, trials on R24's build: models over
+       the clock pin's transition (M2), power recovery by threshold voltage
+       (P2), clock buffers to RVT (P3)
+     - M2: views and ``check-views`` at all four; P2: repair and final stage,
+       ``signoff --only power,slack,clocks,corners`` pass, 117.51 mW;
+       P3: one timing and power session, not taken further
+     - P2: +1.6 sign-off (func SS)
+     - 0.00
+     - P2: +5.1 sign-off (FF)
+     - n/a
+     - P2: the routed wires of R24
+     - 22,008
+   * - R26
+     - 45286ca, one ``make signoff SIGNOFF_ARGS=--record`` from a clean
+       checkout with an empty build folder, 157 minutes; then ``signoff run
+       --release`` on its build
+     - whole sign-off run: ``SIGNOFF PASS`` (28 passed), ``signoff.csv``
+       equal to R23's; release run: RELEASE_ROW; final DEF equal to R24's
      - +22.1 sign-off (func SS)
      - 0.00
      - +5.1 sign-off (FF)

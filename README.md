@@ -8,12 +8,37 @@ clock of 900 MHz at the SS corner (0.63 V, 100 C).
 
 ![routed layout](doc/images/routed.png)
 
-The routed design of runs R22 and R23 (release 1.2, the same layout): the two bank clusters of
+The routed design of runs R22, R23 and R26 (releases 1.2 and 1.3, the same layout): the two bank clusters of
 four SRAMs at the north-west and north-east, their inner columns facing the
 die centre, the delay-line pair between them at the north edge, the logic
 below. Wires are coloured by layer; supply nets are hidden.
 
 ## Status
+
+**Release 1.3: commit 45286ca, SIGNOFF PASS** from run R26 (record
+`runs/R26-release-1-3.rst`): one `make signoff SIGNOFF_ARGS=--record` from
+a clean checkout of commit 45286ca with an empty build folder (157 minutes, `SIGNOFF PASS`, 28 passed, figures written to `runs/signoff.csv`, which equal release 1.2's line for line),
+then `signoff run signoff/willet_fec.toml --release -j 8` on its build
+(RESULT_RELEASE). Release 1.3 changes the timing models only: every arc
+related to a clock pin is a table over the transition at that pin, timed
+behind five drivers of the clock pins, so that a chip that drives the
+clocks with another cell than the specification's reads the block's own
+timing (Willet-FEC Integration, sections 12.1 and 12.5). R26's final
+database is release 1.2's: its final DEF equals R24's byte for byte, and
+R24 repeats R23 (records `runs/R24-rebuild-1-2.rst`,
+`runs/R23-release-1-2-clean.rst`). The repair stage also gained a power
+recovery section, which is off in the release (trial P2 of run record
+R25).
+
+Table 0. What changed from release 1.2 (R23) to release 1.3 (R26).
+
+| Figure | Release 1.2 | Target | Release 1.3 |
+|---|---|---|---|
+| Models against the block with `BUFx12f_ASAP7_75t_R` on every pin (`probe_driver.sh`), most optimistic arc | 3.1 ps at func slow (output hold, `reg_ack`), 1.2 ps at func fast | at most 3 ps, both corners | no arc optimistic at func slow (most optimistic -0.14 ps), 0.8 ps at func fast (input hold, `in_data[47]`) |
+| The same with `BUFx4f`, `BUFx6f`, `BUFx8` at func slow | 2.0, 2.7, 2.8 ps | (no target) | 1.1, 0.9, 1.1 ps |
+| Models against sign-off behind the specification's driver (`make check-views`) | within 0.002 ps | within 1 ps | within 0.002 ps, all four views |
+| Power at TT, workload run (clock network) | 118.0 mW (9.40 mW) | at most 117.0 mW (9.0 mW) | 118.0 mW (9.40 mW), unchanged (missed; three attempts, see open items) |
+| Setup at func SS / hold at FF (sign-off) | +22.1 ps / +5.1 ps | met | +22.1 ps / +5.1 ps |
 
 **Release 1.2: commit 333f007 (tag `v1.2`), SIGNOFF PASS** from run R23 (record
 `runs/R23-release-1-2-clean.rst`): one `make signoff
@@ -111,7 +136,7 @@ there, in the runs of this flow (records in `runs/`):
   them on the unextracted routed database in a session of its own; its
   DEF's nets equal those of the detailed route line for line.
 
-`signoff/pending` lists the four targets of release 1.2 that are missed (open items); every sign-off check passes without it.
+`signoff/pending` lists the three targets of release 1.2 that are still missed (open items); every sign-off check passes without it.
 
 **RTL freeze: commit 78c4f00**, changed once since, by commit bd5da4e
 (finding DR-12 of the design review, from R09's routed timing). An RTL
@@ -187,19 +212,18 @@ passed on the final views of R17.
   (20.2 minutes as CI reported it), and a clean clone of commit d5a712c
   with an empty HOME passed in 17.8 minutes (Table 3). The commits after
   333f007 change documents and run records only.
-- Four targets of release 1.2 are missed and stand in `signoff/pending`
-  with their best figures: hold buffers (8,032 against at most 7,700), mean
-  `clk` insertion (476.5 ps against at most 420 ps), power at TT (118.0 mW
-  against at most 117.0 mW, clock network 9.40 mW against 9.0 mW) and the
-  models with `BUFx12f_ASAP7_75t_R` on every pin (3.1 ps optimistic at func
-  slow against at most 3 ps). Three trees were taken to the global route
-  for the first two (run record R20); the last two were measured on the
-  release tree only. Where the power goes is in run record R23: the hold
-  and delay buffers draw 1.79 mW in all, and the target needs 1.0 mW of
-  it. The model figure is limited by the driver's own delay into the root
-  buffer at each clock pin, which the models take in for the
-  specification's driver alone; models whose clock arcs follow the clock
-  pin's transition were not tried.
+- Three targets of release 1.2 are missed and stand in `signoff/pending`
+  with their best figures, each after three attempts: hold buffers (8,032
+  against at most 7,700) and mean `clk` insertion (476.5 ps against at
+  most 420 ps), three trees taken to the global route (run record R20);
+  power at TT (118.0 mW against at most 117.0 mW, clock network 9.40 mW
+  against 9.0 mW), the release tree, power recovery by slower threshold
+  voltage (117.5 mW, clock unchanged, setup +22.1 to +1.6 ps, so left out
+  of the release) and the clock buffers swapped to RVT (1 to 3% of the
+  clock's power, skew over its limit), run record R25. Where the power
+  goes: the SRAMs draw 72.0 mW and the registers 17.9 mW, the hold and
+  delay buffers 1.79 mW. The fourth, the models with
+  `BUFx12f_ASAP7_75t_R` on every pin, is met by release 1.3.
 - The global route's log reports 6,108 hold buffers inserted (6,105 and
   3), the final database holds 8,032 cells named `hold*` (all BUFx2 RVT,
   none before the global route). The database count is the one that
@@ -235,18 +259,25 @@ passed on the final views of R17.
   default four-state case is `clean`.
 - Hand-off views (Willet-FEC Integration, section 12): the timing models
   match sign-off at the specification's driver (`BUFx2_ASAP7_75t_R`) and
-  load (4 fF). An input's setup and hold do not follow its transition, and
-  with `BUFx12f_ASAP7_75t_R` on every pin they are up to 3.1 ps optimistic
-  at func slow and 1.2 ps at func fast (Table 14 there); with
-  `BUFx4f`, `BUFx6f` or `BUFx8` they stay within 2.8 ps at func slow. The paths that
-  only `set_max_delay` bounds have no arc; the chip bounds them itself.
+  load (4 fF). Their clock arcs follow the clock pin's transition (release
+  1.3), but an input's setup and hold do not follow the input's own
+  driver: with `BUFx4f`, `BUFx6f`, `BUFx8` or `BUFx12f` on every pin the
+  models stay within 1.3 ps optimistic (Table 14 there), and a first form
+  that indexed the inputs by their own transition failed (run record
+  R25). Shift fast was not probed. The paths that only `set_max_delay`
+  bounds have no arc; the chip bounds them itself.
+- The models' block step times the block five times and takes 6 to 10
+  minutes a view at 14 threads (R26), about three times release 1.2's.
 - The block's IR drop (2.54% on the worst rail at R22 and R23) leaves little of the 3% for the chip
   grid; the integration notes say what the chip must do about it.
 - Clock pin slew passes with 1.41 ps to spare at TT; the repair
   stage swaps the driver of a clock pin over 57 ps.
-- The shape duplicate between the register clock pin loops of
-  `clock_balance.tcl` and `util.tcl` (`duplicates`) was left as it is,
-  since the release run was built from those scripts.
+- Shape duplicates (`duplicates`) left as they are, since the release
+  runs were built from those scripts: the register clock pin loops of
+  `clock_balance.tcl` and `util.tcl`, the put-back loops of the repair
+  stage's hold and power sections (`5_eco.tcl`), and the input path
+  searches of the model's classification and of its later drivers
+  (`6_model.tcl`).
 
 ## Layout of the repository
 
