@@ -75,7 +75,17 @@ pairs of models pass") and ``check-views-planted`` ("each planted fault
 failed the view check"). The ``FAIL`` lines in the log before them come from
 the self-tests' planted faults.
 
-RELEASE_LINES
+The release run on R26's build, 03:36 to 04:21 (45 minutes), last lines::
+
+   PASS  routing      7 of 7 items passed, 2697 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS willet_fec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check of the sign-off run above passed again, and ``record`` passed
+16 of 16 against ``runs/signoff.csv``.
 
 Reproduction
 ============

@@ -304,7 +304,7 @@ and R16's before it), and later whole runs are compared with it.
        checkout with an empty build folder, 157 minutes; then ``signoff run
        --release`` on its build
      - whole sign-off run: ``SIGNOFF PASS`` (28 passed), ``signoff.csv``
-       equal to R23's; release run: RELEASE_ROW; final DEF equal to R24's
+       equal to R23's; release run: ``SIGNOFF PASS`` (29 passed, record 16 of 16); final DEF equal to R24's
      - +22.1 sign-off (func SS)
      - 0.00
      - +5.1 sign-off (FF)

@@ -19,7 +19,7 @@ below. Wires are coloured by layer; supply nets are hidden.
 `runs/R26-release-1-3.rst`): one `make signoff SIGNOFF_ARGS=--record` from
 a clean checkout of commit 45286ca with an empty build folder (157 minutes, `SIGNOFF PASS`, 28 passed, figures written to `runs/signoff.csv`, which equal release 1.2's line for line),
 then `signoff run signoff/willet_fec.toml --release -j 8` on its build
-(RESULT_RELEASE). Release 1.3 changes the timing models only: every arc
+(45 minutes, `SIGNOFF PASS`, 29 passed, record 16 of 16). Release 1.3 changes the timing models only: every arc
 related to a clock pin is a table over the transition at that pin, timed
 behind five drivers of the clock pins, so that a chip that drives the
 clocks with another cell than the specification's reads the block's own
