@@ -211,7 +211,8 @@ passed on the final views of R17.
   beside run R21 (Table 3). CI on the landing of commit 333f007 passed
   (20.2 minutes as CI reported it), and a clean clone of commit d5a712c
   with an empty HOME passed in 17.8 minutes (Table 3). The commits after
-  333f007 change documents and run records only.
+  333f007 change documents and run records only. For release 1.3, a clean clone of
+  commit 20f4c8f with an empty HOME passed `.ci/run` in 19.0 minutes.
 - Three targets of release 1.2 are missed and stand in `signoff/pending`
   with their best figures, each after three attempts: hold buffers (8,032
   against at most 7,700) and mean `clk` insertion (476.5 ps against at
