@@ -54,6 +54,7 @@ module ingress (
     logic        take;
     logic        held_stays;
     logic        held_valid_next;
+    logic        held_fresh;
     logic        take_ready_next;
 
     assign take            = held_valid & take_ready;
@@ -63,10 +64,12 @@ module ingress (
     always_ff @(posedge clk) begin
         if (reset) begin
             held_valid     <= 1'b0;
+            held_fresh     <= 1'b0;
             held_seed_load <= 1'b0;
             seed_armed     <= 1'b0;
         end else begin
             held_valid     <= held_valid_next;
+            held_fresh     <= load_word & in_valid;
             held_seed_load <= (load_word & in_valid | held_stays) & inject_seed_load
                             | held_stays & held_seed_load;
             seed_armed     <= ~(load_word & in_valid) & ~held_stays & inject_seed_load;
@@ -99,6 +102,10 @@ module ingress (
     // -----------------------------------------------------------------------
     // Framing
     // -----------------------------------------------------------------------
+    // A word's framing events and injected-bit count are made in its first
+    // cycle in the input register, not when it is taken, so a word that waits
+    // there is reported on time. The framing state, the LFSR and the settings
+    // cannot change while it waits, so both times give the same result.
     logic       in_block;
     logic [8:0] block_row;
     logic [2:0] block_word;
@@ -122,8 +129,8 @@ module ingress (
             start_missing_event <= 1'b0;
             start_early_event   <= 1'b0;
         end else begin
-            start_missing_event <= take & ~held_start & ~in_block;
-            start_early_event   <= take & held_start & in_block;
+            start_missing_event <= held_fresh & ~held_start & ~in_block;
+            start_early_event   <= held_fresh & held_start & in_block;
             if (word_taken) begin
                 if (held_start) begin
                     in_block   <= 1'b1;
@@ -172,13 +179,21 @@ module ingress (
     logic [5:0]  word_position;
     logic [6:0]  word_burst_end;
     logic [6:0]  word_burst_bits;
+    logic        word_counted;
+    logic        word_late;
 
+    // word_counted marks the cycle that counts a fresh word's bits. It
+    // coincides with word_valid unless the word waits to be taken; such a
+    // word is taken late and masked with the burst state it was counted on.
     always_ff @(posedge clk) begin
         if (reset) begin
-            word_valid <= 1'b0;
+            word_valid   <= 1'b0;
+            word_counted <= 1'b0;
         end else begin
-            word_valid <= word_taken;
+            word_valid   <= word_taken;
+            word_counted <= held_fresh & (held_start | in_block);
         end
+        word_late       <= ~held_fresh;
         word_data       <= held_data;
         word_slot       <= word_index;
         word_block_row  <= word_row;
@@ -193,12 +208,15 @@ module ingress (
     // Stage 2: inversion mask and row assembly
     // -----------------------------------------------------------------------
     logic [6:0]  burst_remaining;
+    logic [6:0]  burst_counted;
+    logic [6:0]  burst_state;
     logic        burst_running;
     logic [63:0] inject_mask;
     logic [6:0]  inject_count;
     logic [6:0]  remaining_next;
 
-    assign burst_running = burst_remaining != 7'd0;
+    assign burst_state   = (word_valid & word_late) ? burst_counted : burst_remaining;
+    assign burst_running = burst_state != 7'd0;
 
     // A burst carries at most 63 bits into the next word, so a running burst
     // always ends within the word that follows its start.
@@ -214,9 +232,9 @@ module ingress (
         end else if (word_mode == MODE_BURST) begin
             if (burst_running) begin
                 for (int b = 0; b < 64; b++) begin
-                    inject_mask[b] = 7'(b) < burst_remaining;
+                    inject_mask[b] = 7'(b) < burst_state;
                 end
-                inject_count = burst_remaining;
+                inject_count = burst_state;
             end else if (word_event) begin
                 for (int b = 0; b < 64; b++) begin
                     inject_mask[b] = (6'(b) >= word_position) & (7'(b) < word_burst_end);
@@ -233,11 +251,14 @@ module ingress (
         if (reset) begin
             burst_remaining   <= '0;
             injected_bits_inc <= '0;
-        end else if (word_valid) begin
+        end else if (word_counted) begin
             burst_remaining   <= remaining_next;
             injected_bits_inc <= inject_count;
         end else begin
             injected_bits_inc <= '0;
+        end
+        if (word_counted) begin
+            burst_counted <= burst_remaining;
         end
     end
 
