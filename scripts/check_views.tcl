@@ -82,9 +82,8 @@ proc sdc_commands {path} {
 # ===========================================================================
 # One row a data port: the worst setup and hold slack of the clocked paths from a rising and a falling
 # transition at an input (checked inside the block) or into an output (checked at the output delay), in
-# ps; "-" where no clocked path is timed. Paths bounded by set_max_delay alone (the asynchronous resets,
-# and scan_enable into the reg_clk flops in shift) have no arc in the model: their worst slack is a row
-# of its own, compared between the two SDCs only. Clock ports, supplies and ports held constant are left
+# ps; "-" where no clocked path is timed. Paths bounded by set_max_delay alone (the asynchronous resets)
+# have no arc in the model: their worst slack is a row of its own, compared between the two SDCs only. Clock ports, supplies and ports held constant are left
 # out.
 proc value_or_dash {value} {
     if {[string match -nocase *inf* $value] || $value eq ""} { return - }
@@ -92,8 +91,8 @@ proc value_or_dash {value} {
 }
 
 proc port_rows {skip} {
-    # clk and reg_clk have no common period; every path between them is bounded by set_max_delay, so the
-    # timer's warning at each path search (STA-1010) says nothing here.
+    # In func, clk and reg_clk have no common period. The register port crossing is their only path, and
+    # set_max_delay bounds it, so the timer's warning at each path search (STA-1010) says nothing here.
     suppress_message STA 1010
     set rows {}
     foreach port [lsort -dictionary [lmap port [get_ports *] { get_full_name $port }]] {
@@ -433,7 +432,9 @@ if {$step eq "sdc"} {
 # with each budget moved from its reference register to the block's clock pin (the register's late
 # arrival added to a -max input delay and taken from a -max output delay, the early one for -min); the
 # chip's derates on its own cells and nets but not on the model (set_timing_derate 1.0 on its cell),
-# whose arcs already hold the block's; and no SRAM derates, whose cells the model does not have.
+# whose arcs already hold the block's; and no SRAM derates, whose cells the model does not have. The
+# register port's crossing exceptions name registers inside the block, which the model does not have,
+# so they are left out too.
 if {$step eq "model"} {
     foreach file [list $orfs_vars $lef $early_lib $late_lib $handoff_sdc $routed_table] {
         if {![file readable $file]} { fail "$file is missing" }
@@ -488,6 +489,7 @@ if {$step eq "model"} {
         set name [first_word $command]
         if {$name eq "current_design"} continue
         if {$name eq "set_timing_derate" && [string match {*get_lib_cells*fakeram*} $command]} continue
+        if {$name in {set_max_delay set_false_path} && [regexp {get_(cells|pins)} $command]} continue
         if {$name in {set_input_delay set_output_delay} && [string match *-reference_pin* $command]} {
             if {![regexp {^(\S+) (\S+) (.*)-clock \[get_clocks \{([^\}]+)\}\] (.*)-reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} \
                       $command -> name delay before clock between pin target]} {

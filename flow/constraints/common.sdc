@@ -84,13 +84,26 @@ set_false_path -hold -from [get_ports reg_rst_n]
 # ===========================================================================
 # Register port crossing
 # ===========================================================================
+set request_sources [get_cells {u_register_port.request_level* u_register_port.held_write* u_register_port.held_address*
+                                u_register_port.held_data*}]
+set request_ends    [get_pins {u_register_port.u_request_sync.sync_stage1*/D u_register_port.access_write$*/D
+                               u_register_port.access_write_data*/D u_register_port.access_address*/D}]
+set answer_sources  [get_cells {u_register_port.acknowledge_level* u_register_port.core_rdata*}]
+set answer_ends     [get_pins {u_register_port.u_acknowledge_sync.sync_stage1*/D u_register_port.reg_rdata*/D}]
+foreach {name objects count} [list request_sources $request_sources 40 request_ends $request_ends 40 \
+                                  answer_sources $answer_sources 33 answer_ends $answer_ends 33] {
+    if {[llength $objects] != $count} { error "register port crossing: $name matches [llength $objects] objects, not $count" }
+}
+
 # The request and acknowledge levels cross through two-flop synchronizers. The held write flag, address
 # and data are loaded in reg_clk as the request rises and stay stable while the request level is high,
-# and the core reads them two clk edges after its synchronizer sees that level at the earliest. The
-# core's read data is loaded with the acknowledge level and stays stable while it is high. The four-phase
-# protocol proves both, so every path between the two clocks needs only a bound of one clk period and no
-# hold check.
-set_max_delay $clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+# and the core copies them two clk edges after its synchronizer sees that level at the earliest. The
+# core's read data is loaded with the acknowledge level and stays stable while it is high, and reg_rdata
+# copies it once the synchronized acknowledge rises. The four-phase protocol proves both, so these paths
+# need only a bound of one clk period and no hold check. The exceptions run from the source registers
+# to the destination data pins alone, so scan_enable keeps its checks into the reg_clk flops and clock
+# gates in shift.
+set_max_delay $clk_period -ignore_clock_latency -from $request_sources -to $request_ends
+set_max_delay $clk_period -ignore_clock_latency -from $answer_sources  -to $answer_ends
+set_false_path -hold -from $request_sources -to $request_ends
+set_false_path -hold -from $answer_sources  -to $answer_ends

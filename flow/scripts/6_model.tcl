@@ -108,8 +108,8 @@ if {$step eq "block"} {
     set ::clock_tree_built 1
     read_sdc_checked $sdc
 
-    # clk and reg_clk have no common period; every path between them is bounded by set_max_delay, so the
-    # timer's warning at each path search (STA-1010) says nothing here.
+    # In func, clk and reg_clk have no common period. The register port crossing is their only path, and
+    # set_max_delay bounds it, so the timer's warning at each path search (STA-1010) says nothing here.
     suppress_message STA 1010
 
     # The chip's SDC carries the clock uncertainty, so the model's constraints leave it out.
@@ -159,11 +159,11 @@ if {$step eq "block"} {
     }
 
     # Inputs. The required time at the port is the latest (setup) or earliest (hold) arrival that the
-    # block accepts before its port net and driver, taken from the worst clocked path of each transition.
-    # One capture clock and rising edge per port. Paths bounded by set_max_delay alone (the asynchronous
-    # resets, and scan_enable into the reg_clk flops in shift) are left to the chip's SDC: the model has
-    # no arc for them, and the table lists their worst slack.
-    proc required_times {port} {
+    # block accepts before its port net and driver, taken from the worst clocked path of each transition
+    # into each capture clock (scan_enable reaches the flops of both clocks in shift). Every capture is on
+    # a rising edge. Paths bounded by set_max_delay alone (the asynchronous resets) are left to the chip's
+    # SDC: the model has no arc for them, and the table lists their worst slack.
+    proc required_times {port clock} {
         set pin [port_pin $port]
         set required {}
         foreach side {max min} {
@@ -171,11 +171,11 @@ if {$step eq "block"} {
                 set worst {}
                 foreach end [sta::find_timing_paths -${rf}_from [get_ports $port] -path_delay $side \
                                  -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-                    if {[$end is_path_delay]} continue
+                    if {[$end is_path_delay] || [get_name [$end target_clk]] ne $clock} continue
                     set slack [sta::time_sta_ui [$end slack]]
                     if {$worst eq "" || $slack < $worst} { set worst $slack }
                 }
-                if {$worst eq ""} { fail "input $port has no clocked $side path from a $rf transition" }
+                if {$worst eq ""} { fail "input $port has no clocked $side path into $clock from a $rf transition" }
                 set arrival [get_property $pin arrival_${side}_$rf]
                 lappend required [ps [expr {$side eq "max" ? $arrival + $worst : $arrival - $worst}]]
             }
@@ -194,7 +194,6 @@ if {$step eq "block"} {
         set bounded {}
         foreach side {max min} {
             foreach rf {rise fall} {
-                set worst {}
                 foreach end [sta::find_timing_paths -${rf}_from [get_ports $port] -path_delay $side \
                                  -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
                     set slack [sta::time_sta_ui [$end slack]]
@@ -203,13 +202,15 @@ if {$step eq "block"} {
                         continue
                     }
                     if {![$end is_check]} { fail "input $port: path end at [get_full_name [$end pin]] is not a register check" }
+                    set clock [get_name [$end target_clk]]
                     set edge [$end target_clk_edge]
-                    dict set captures [get_name [$end target_clk]] [list [$edge transition] [$edge time]] 1
-                    if {$worst eq "" || $slack < $worst} { set worst $slack }
-                }
-                if {$worst ne ""} {
-                    set arrival [get_property $pin arrival_${side}_$rf]
-                    dict set required $side $rf [expr {$side eq "max" ? $arrival + $worst : $arrival - $worst}]
+                    if {([$edge transition] ne "^" && [$edge transition] ne "rise") || [$edge time] != 0} {
+                        fail "input $port is captured on an edge other than the rising one of $clock"
+                    }
+                    dict set captures $clock 1
+                    if {![dict exists $required $clock $side $rf] || $slack < [dict get $required $clock $side $rf]} {
+                        dict set required $clock $side $rf $slack
+                    }
                 }
             }
         }
@@ -218,21 +219,19 @@ if {$step eq "block"} {
             emit $file none $port [expr {[dict size $bounded] ? "bounded" : "unconstrained"}] -
             continue
         }
-        if {[dict size $captures] != 1 || [dict size [lindex [dict values $captures] 0]] != 1} {
-            fail "input $port is captured by more than one clock or edge: $captures"
-        }
-        set clock [lindex [dict keys $captures] 0]
-        lassign [lindex [dict keys [dict get $captures $clock]] 0] transition time
-        if {($transition ne "^" && $transition ne "rise") || $time != 0} {
-            fail "input $port is captured on an edge other than the rising one of $clock"
-        }
-        foreach side {max min} {
-            foreach rf {rise fall} {
-                if {![dict exists $required $side $rf]} { fail "input $port has no clocked $side path from a $rf transition" }
+        foreach clock [lsort [dict keys $captures]] {
+            set times {}
+            foreach side {max max min min} rf {rise fall rise fall} {
+                if {![dict exists $required $clock $side $rf]} {
+                    fail "input $port has no clocked $side path into $clock from a $rf transition"
+                }
+                set arrival [get_property $pin arrival_${side}_$rf]
+                set worst [dict get $required $clock $side $rf]
+                lappend times [ps [expr {$side eq "max" ? $arrival + $worst : $arrival - $worst}]]
             }
+            dict lappend clocked_inputs $port $clock
+            dict set first_required $port,$clock $times
         }
-        dict set clocked_inputs $port $clock
-        dict set first_required $port [lmap side {max max min min} rf {rise fall rise fall} { ps [dict get $required $side $rf] }]
     }
 
     # Outputs: the launching clock, then arrival and transition at each load, late and early.
@@ -268,9 +267,11 @@ if {$step eq "block"} {
             emit $file reference $clock $label $index [ps [get_property $pin arrival_max_rise]] \
                 [ps [get_property $pin arrival_min_rise]]
         }
-        dict for {port clock} $clocked_inputs {
-            set required [expr {$index ? [required_times $port] : [dict get $first_required $port]}]
-            emit $file input $port $clock [ps [get_property [get_clocks $clock] period]] $index {*}$required
+        dict for {port clocks} $clocked_inputs {
+            foreach clock $clocks {
+                set required [expr {$index ? [required_times $port $clock] : [dict get $first_required $port,$clock]}]
+                emit $file input $port $clock [ps [get_property [get_clocks $clock] period]] $index {*}$required
+            }
         }
         foreach load $loads {
             if {[llength $timed_outputs]} { set_load -pin_load $load [get_ports $timed_outputs] }
@@ -310,7 +311,7 @@ if {$step eq "pins"} {
         set fields [split $line \t]
         switch [lindex $fields 0] {
             clock { dict set clocks [lindex $fields 2] [list [lindex $fields 1] [lindex $fields 3]] }
-            input { dict set capture [lindex $fields 1] [lindex $fields 2] }
+            input { if {![dict exists $capture [lindex $fields 1]]} { dict set capture [lindex $fields 1] [lindex $fields 2] } }
             cap   { if {[lindex $fields 2] eq "input"} { lappend input_ports [lindex $fields 1] } }
         }
     }

@@ -112,7 +112,7 @@ class Model:
         self.inputs = {}
         for port, clock, edge, index, *times in block["input"]:
             setup_rise, setup_fall, hold_rise, hold_fall = map(float, times)
-            entry = self.inputs.setdefault(port, {"clock": clock, "edge": float(edge), "setup": {}, "hold": {}})
+            entry = self.inputs.setdefault(port, {}).setdefault(clock, {"edge": float(edge), "setup": {}, "hold": {}})
             entry["setup"][int(index)] = {"rise": setup_rise, "fall": setup_fall}
             entry["hold"][int(index)] = {"rise": hold_rise, "fall": hold_fall}
         self.outputs = defaultdict(lambda: {"clock": None, "times": defaultdict(list)})
@@ -125,7 +125,8 @@ class Model:
                 rows.sort()
         drivers = sorted(self.drivers)
         for what, table in (("reference", {c: r["late"] for c, r in self.references.items()}),
-                            ("input", {p: e["setup"] for p, e in self.inputs.items()}),
+                            ("input", {f"{p} ({c})": e["setup"] for p, clocks in self.inputs.items()
+                                       for c, e in clocks.items()}),
                             ("output", {p: e["times"] for p, e in self.outputs.items()})):
             for name, measured in table.items():
                 if sorted(measured) != drivers:
@@ -161,11 +162,10 @@ class Model:
     def clock_pin(self, clock, side, index):
         return self.clock_pins[self.clock_ports[clock]][index][side]["rise"]
 
-    def input_arcs(self, port):
+    def input_arcs(self, port, clock):
         """Setup over the early transition at the clock pin, hold over the late one; the input behind the
         specification's driver."""
-        entry = self.inputs[port]
-        clock = entry["clock"]
+        entry = self.inputs[port][clock]
         pin = self.pins[port][0]
         setup_order, setup_index = self.order(clock, "early")
         hold_order, hold_index = self.order(clock, "late")
@@ -173,7 +173,7 @@ class Model:
                       for k in setup_order] for rf in ("rise", "fall")}
         hold = {rf: [entry["hold"][k][rf] + pin["early"][rf] - self.clock_pin(clock, "late", k) for k in hold_order]
                 for rf in ("rise", "fall")}
-        return clock, (setup_index, setup), (hold_index, hold)
+        return (setup_index, setup), (hold_index, hold)
 
     def output_arcs(self, port, side):
         entry = self.outputs[port]
@@ -215,14 +215,15 @@ def pin_lines(model, port, side, stub, indent):
                 lines += table("cell_rise", "clock_transition", slews, values, indent + 4)
                 lines += [f"{pad}  }}"]
     elif not stub and port in model.inputs:
-        clock, setup, hold = model.input_arcs(port)
-        for role, arcs in (("setup_rising", setup), ("hold_rising", hold)):
-            lines += [f"{pad}  timing() {{", f'{pad}    related_pin : "{model.clock_ports[clock]}";',
-                      f"{pad}    timing_type : {role};"]
-            slews, values = arcs
-            for rf in ("rise", "fall"):
-                lines += table(f"{rf}_constraint", "clock_constraint", slews, values[rf], indent + 4)
-            lines += [f"{pad}  }}"]
+        for clock in sorted(model.inputs[port]):
+            setup, hold = model.input_arcs(port, clock)
+            for role, arcs in (("setup_rising", setup), ("hold_rising", hold)):
+                lines += [f"{pad}  timing() {{", f'{pad}    related_pin : "{model.clock_ports[clock]}";',
+                          f"{pad}    timing_type : {role};"]
+                slews, values = arcs
+                for rf in ("rise", "fall"):
+                    lines += table(f"{rf}_constraint", "clock_constraint", slews, values[rf], indent + 4)
+                lines += [f"{pad}  }}"]
     elif not stub and port in model.outputs:
         clock, slews, loads, delay, slew = model.output_arcs(port, side)
         lines += [f"{pad}  timing() {{", f'{pad}    related_pin : "{model.clock_ports[clock]}";',
