@@ -95,6 +95,22 @@ checks-selftest:
 	! $(VIEWS_CASE) VIEWS_STEP=sdc   VIEWS_DIR=build/views_case/sdc_without_derates $(CHECK_VIEWS)
 	! $(VIEWS_CASE) VIEWS_STEP=model VIEWS_DIR=build/views_case/unknown_sdc_line $(CHECK_VIEWS)
 	! $(VIEWS_CASE) VIEWS_STEP=pins  VIEWS_DIR=build/views_case/missing $(CHECK_VIEWS)
+	rm -rf $(FLOW_CHECKS_DIR) && mkdir -p $(FLOW_CHECKS_DIR)
+	CHECK_CASE=share_at_limit $(FLOW_CHECKS)
+	CHECK_CASE=clock_within   $(FLOW_CHECKS)
+	CHECK_CASE=shift_timed    $(FLOW_CHECKS)
+	! CHECK_CASE=share_over          $(FLOW_CHECKS) > $(FLOW_CHECKS_DIR)/share_over.log && grep "FAIL: SLVT share" $(FLOW_CHECKS_DIR)/share_over.log
+	! CHECK_CASE=skew_over           $(FLOW_CHECKS) > $(FLOW_CHECKS_DIR)/skew_over.log && grep "CLOCK REPORT FAIL: .* register skew" $(FLOW_CHECKS_DIR)/skew_over.log
+	! CHECK_CASE=sram_outside        $(FLOW_CHECKS) > $(FLOW_CHECKS_DIR)/sram_outside.log && grep "CLOCK REPORT FAIL: .* is outside" $(FLOW_CHECKS_DIR)/sram_outside.log
+	! CHECK_CASE=shift_unconstrained $(FLOW_CHECKS) > $(FLOW_CHECKS_DIR)/shift_unconstrained.log && grep "FAIL: shift has" $(FLOW_CHECKS_DIR)/shift_unconstrained.log
+
+# Limit checks of the flow on planted figures (tests/cases/flow_checks/flow_checks.tcl): the SLVT share of
+# a 25-cell block, the clock report's register skew and SRAM window, and the placed report's check_setup
+# listing in shift. Each planted run must fail and print its own FAIL line, which grep shows. A session
+# stopped by a Tcl error prints none, so it cannot pass for a planted failure.
+FLOW_CHECKS_DIR = build/flow_checks
+FLOW_CHECKS     = FLOW_BUILD=$(FLOW_CHECKS_DIR) FLOW_THREADS=1 CHECK_PLATFORM=$(FLOW_HOME)/platforms/asap7 \
+                  openroad -no_init -no_splash -exit tests/cases/flow_checks/flow_checks.tcl
 
 # View check: openroad runs scripts/check_views.tcl one step a session. The case is a seven-cell block
 # with its own views, made by tests/cases/views/make_views.py with the flow's view stages, timed in func

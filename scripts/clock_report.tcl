@@ -95,14 +95,14 @@ lappend lines "Clock arrival at register and SRAM clock pins, $database, $parasi
 lappend lines ""
 lappend lines [format "%-8s %-6s %-5s %7s %8s %8s %8s %8s %6s %9s %9s" \
     clock corner side flops min mean max skew srams "sram mean" "offset"]
-set faults 0
+set faults {}
 foreach clock {clk reg_clk} {
     foreach corner {slow fast} {
         foreach side {late early} {
             set key "$clock $corner $side"
             if {![dict exists $flop_times $key]} {
                 lappend lines [format "%-8s %-6s %-5s %7d   no propagated arrival at any register" $clock $corner $side 0]
-                incr faults
+                lappend faults "$key: no propagated arrival at any register"
                 continue
             }
             set times [dict get $flop_times $key]
@@ -120,6 +120,8 @@ foreach clock {clk reg_clk} {
             }
             lappend lines [format "%-8s %-6s %-5s %7d %8.1f %8.1f %8.1f %8.1f %6d %s %s" $clock $corner $side \
                 [llength $times] $low $average $high [expr {$high - $low}] [dict size $srams] $sram_mean $offset]
+            set fault [register_skew_fault $clock $corner $side [expr {$high - $low}]]
+            if {$fault ne ""} { lappend faults $fault }
         }
     }
 }
@@ -134,7 +136,7 @@ foreach corner {slow fast} {
             set key "clk $corner $side"
             if {![dict exists $sram_times $key $name]} {
                 lappend cells [format "%8s %8s" - -]
-                incr faults
+                lappend faults "$name: no $corner $side arrival"
                 continue
             }
             set time [dict get $sram_times $key $name]
@@ -166,15 +168,16 @@ foreach name [lsort $macro_names] {
     }
     if {![llength $capture] || ![llength $launch] || ![dict exists $sram_times $key $name]} {
         lappend lines [format "%-40s   capture or launch registers not found" $name]
-        incr faults
+        lappend faults "$name: capture or launch registers not found"
         continue
     }
     set time [dict get $sram_times $key $name]
     set capture_offset [expr {$time - [mean $capture]}]
     set launch_offset  [expr {$time - [mean $launch]}]
-    set inside [expr {min($capture_offset, $launch_offset) >= $sram_window_low && max($capture_offset, $launch_offset) <= $sram_window_high}]
+    set fault [sram_window_fault $name $capture_offset $launch_offset]
     lappend lines [format "%-40s %8.1f %7d %+9.1f %7d %+9.1f %s" $name $time [llength $capture] $capture_offset \
-        [llength $launch] $launch_offset [expr {$inside ? "inside" : "OUTSIDE"}]]
+        [llength $launch] $launch_offset [expr {$fault eq "" ? "inside" : "OUTSIDE"}]]
+    if {$fault ne ""} { lappend faults $fault }
 }
 
 # Clock and hold buffers of the final database, by the prefix that the flow gives each kind.
@@ -208,7 +211,8 @@ puts $output [join $lines \n]
 close $output
 puts [join $lines \n]
 puts "written to $report"
-if {$faults} {
-    puts "CLOCK REPORT FAIL: $faults arrivals missing"
+if {[llength $faults]} {
+    puts "CLOCK REPORT FAIL: [llength $faults] faults"
+    foreach fault $faults { puts "  $fault" }
     exit 1
 }

@@ -6,6 +6,10 @@ source flow/scripts/util.tcl
 set mode $::env(REPORT_MODE)
 open_stage $build_dir/6_final.odb
 
+# The SLVT share is judged before the extraction and the report are written, so that a failed stage
+# leaves no report for make to take as current.
+report_cell_share
+
 # ===========================================================================
 # Extraction
 # ===========================================================================
@@ -21,7 +25,6 @@ set ::clock_tree_built 1
 read_constraints $mode
 report_clock_arrivals
 report_stage_timing 6_final_$mode
-report_cell_share
 
 # ===========================================================================
 # Picture of the routed design

@@ -111,10 +111,11 @@ set clock_delay_buffer     BUFx2_ASAP7_75t_R
 set clock_delay_step       20
 set clock_balance_quantile 0.90
 set clock_balance_rounds   2
-# The leaves are balanced again on the global route only where its register spread exceeds this (ps):
-# the skew target of 100 ps, less 20 ps for the difference between the routed estimate and the
-# extracted wires (11 ps in R10).
-set clock_route_balance_spread 80
+# Register skew limit at the slow corner (ps), which the clock report checks on the extracted wires.
+# The leaves are balanced again on the global route only where its register spread exceeds the limit
+# less 20 ps, for the difference between the routed estimate and the extracted wires (11 ps in R10).
+set register_skew_limit    100
+set clock_route_balance_spread [expr {$register_skew_limit - 20}]
 set sram_clock_buffer      BUFx12f_ASAP7_75t_L
 set sram_clock_advance     60
 set sram_buffer_delay      100
@@ -123,6 +124,13 @@ set sram_buffer_delay      100
 # fails against the fastest launch at FF.
 set sram_window_low       -170
 set sram_window_high      -24
+
+# ===========================================================================
+# Threshold voltages
+# ===========================================================================
+# At most this share (percent) of the logic cells may be SLVT. Every stage that reports the share stops
+# above it, the repair stage included, whose swaps towards SLVT have no cap of their own.
+set slvt_share_limit 32
 
 # ===========================================================================
 # Timing repair

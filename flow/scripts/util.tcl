@@ -132,14 +132,63 @@ proc count_cells {} {
 }
 
 # Cell count, SLVT share and utilization, the last as the floorplan defines it: logic cells and macros
-# over the core area.
+# over the core area. A share over slvt_share_limit stops the session.
 proc report_cell_share {} {
+    global slvt_share_limit
     lassign [count_cells] cells slvt cell_area macro_area
     set core [[block] getCoreArea]
     set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
-    puts [format "cells %d, SLVT %d (%.1f%% of cells, limit 32%%)" $cells $slvt [expr {100.0 * $slvt / max($cells, 1)}]]
+    set share [expr {100.0 * $slvt / max($cells, 1)}]
+    puts [format "cells %d, SLVT %d (%.1f%% of cells, limit %g%%)" $cells $slvt $share $slvt_share_limit]
     puts [format "utilization %.1f%%: logic cells %.0f um2, macros %.0f um2, core %.0f um2" \
         [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
+    if {$share > $slvt_share_limit} {
+        puts [format "FAIL: SLVT share %.1f%% of cells is over the limit of %g%%" $share $slvt_share_limit]
+        exit 1
+    }
+}
+
+# ===========================================================================
+# Constraint checks
+# ===========================================================================
+# Net on a pin, or NULL where the pin or its net is missing
+proc net_of {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        return NULL
+    }
+    return [$iterm getNet]
+}
+
+# Judges the listing of check_setup -verbose in one mode: every unconstrained endpoint, unclocked
+# register and loop is a fault. In func the SDC cuts the scan ports, so scan_out and the first scan
+# input of each chain have no check, and only those endpoints are let through. Shift times scan_enable
+# as an input, so every clock gate passes its clock and no endpoint is let through. Faults are printed,
+# written to path, and stop the session.
+proc check_setup_listing {mode text path} {
+    set faults {}
+    set listing ""
+    foreach line [split $text \n] {
+        if {[regexp {^Warning: There (are|is) \d+ (.*)\.$} $line -> verb listing]} continue
+        if {![regexp {^  (\S+)$} $line -> pin]} continue
+        if {$mode eq "func" && [string match "unconstrained endpoint*" $listing]} {
+            if {[string match scan_out* $pin]} continue
+            set inst [[block] findInst [string map {\[ \\[ \] \\]} [file dirname $pin]]]
+            if {$inst ne "NULL" && [file tail $pin] eq "SI"} {
+                set net [net_of $inst SI]
+                if {$net ne "NULL" && [lsearch -glob [lmap bterm [$net getBTerms] { $bterm getName }] scan_in*] >= 0} continue
+            }
+        }
+        lappend faults "$listing: $pin"
+    }
+    if {[llength $faults]} {
+        puts "FAIL: $mode has [llength $faults] unconstrained endpoints, unclocked registers or loops"
+        foreach fault [lrange $faults 0 19] { puts "  $fault" }
+        set listing_file [open $path w]
+        puts $listing_file [join $faults \n]
+        close $listing_file
+        exit 1
+    }
 }
 
 # ===========================================================================
@@ -229,6 +278,24 @@ proc report_clock_arrivals {} {
             puts [format "  %s arrival %.1f ps, %.1f ps from the registers' mean" $pin $arrival [expr {$arrival - $mean}]]
         }
     }
+}
+
+# Limits of the clock report, each returning the miss or nothing: the register skew of one clock,
+# corner and side, judged at the slow corner alone, and an SRAM's offsets against its capture and launch
+# registers. Times in ps.
+proc register_skew_fault {clock corner side skew} {
+    global register_skew_limit
+    if {$corner ne "slow" || $skew <= $register_skew_limit} { return "" }
+    return [format "%s register skew %.1f ps at %s, %s, is over the limit of %g ps" $clock $skew $corner $side $register_skew_limit]
+}
+
+proc sram_window_fault {name capture_offset launch_offset} {
+    global sram_window_low sram_window_high
+    if {min($capture_offset, $launch_offset) >= $sram_window_low && max($capture_offset, $launch_offset) <= $sram_window_high} {
+        return ""
+    }
+    return [format "%s offset %+.1f ps against its capture and %+.1f ps against its launch registers is outside %g to %g ps" \
+        $name $capture_offset $launch_offset $sram_window_low $sram_window_high]
 }
 
 # Spread of the latest rising arrivals at the register clock pins of clk, in ps.
