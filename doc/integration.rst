@@ -334,13 +334,18 @@ edge, nor capture an output before it.
      - one period from the pin, no hold
      - one period from the pin, no hold
    * - ``scan_enable``
-     - none
+     - ``clk``
      - held at 0
-     - held at 1
+     - 4,000 / 0 ps
 
 The periods are 1,111 ps for ``clk`` in func and 10 ns otherwise. Every
 input is timed behind a ``BUFx2_ASAP7_75t_R``, every output into 4 fF, with
 33 ps of setup and 8 ps of hold uncertainty and 5% derates.
+
+In shift, ``scan_enable`` is timed against ``clk`` into the SE pin of every
+scan flop and clock gate of both clocks, the ``reg_clk`` flops of chain 15
+and the register port's held-request and read-data clock gates included.
+Its setup and hold are therefore checked at SS, TT and FF.
 
 Reference arrivals
 ------------------
@@ -562,10 +567,12 @@ nets is mostly its delay into their resistance, which no Liberty index
 carries (run record R25). Section 12.5 gives what another driver does.
 
 Not in the models: paths bounded by ``set_max_delay`` alone, which the
-chip's SDC bounds itself (Table 13): ``rst_n`` and ``reg_rst_n`` into
-their synchronizers, and in shift ``scan_enable`` into the ``reg_clk``
-flops. ``scan_enable`` has no arc in the func models, which hold it at 0,
-as the chip must (``set_case_analysis 0`` in the func SDC).
+chip's SDC bounds itself (Table 13), that is ``rst_n`` and ``reg_rst_n``
+into their synchronizers. The register port crossing lies wholly inside
+the block, so the models have no arc for it either. In shift,
+``scan_enable`` has setup and hold arcs related to ``clk`` and to
+``reg_clk``. It has no arc in the func models, which hold it at 0, as the
+chip must (``set_case_analysis 0`` in the func SDC).
 
 Reading the models
 ------------------
@@ -585,7 +592,10 @@ each mode, and the check below times them exactly so:
    nets, and on the delay of its driver into the block's pins; none acts on
    the models' setup and hold constraints (no ``-cell_check`` derate).
 4. Give the chip's clock uncertainty in its own SDC; the models hold none.
-5. Bound the paths of Table 13 in the chip's SDC.
+5. Bound the paths of Table 13 in the chip's SDC. The hand-off SDC's
+   ``set_max_delay`` and ``set_false_path -hold`` of the register port
+   crossing name registers inside the block, which the models do not
+   have, so they are left out.
 
 Flat timing of the chip instead reads ``willet_fec.v`` with the SPEF of the
 corner (``read_spef -path`` for each instance), the hand-off SDC of the
@@ -710,11 +720,6 @@ tables). The chip bounds them in its own SDC.
      - one ``reg_clk`` period from the pin
      - 9,761.7 / 9,872.0 ps
      - 9,761.7 / 9,872.0 ps
-     - none
-   * - ``scan_enable``
-     - one ``clk`` period, into ``reg_clk`` flops
-     - held at 0
-     - 4,614.7 / 5,142.9 ps
      - none
 
 Another driver

@@ -96,7 +96,8 @@ the rising edge of their clock.
      - in
      - 1
      -
-     - Register port clock, 100 MHz, asynchronous to ``clk``
+     - Register port clock, 100 MHz, asynchronous to ``clk``. It may stop
+       while no access is in flight.
    * - ``reg_rst_n``
      - in
      - 1
@@ -157,8 +158,8 @@ Transfer
 A word moves at a rising edge of ``clk`` at which ``in_valid`` and
 ``in_ready`` are both high. ``in_ready`` does not depend combinationally on
 ``in_valid``, ``in_start`` or ``in_data``, and it may be low in any cycle.
-The source should hold ``in_data`` and ``in_start`` while ``in_valid`` is high
-and the word has not moved. The block samples them only at a transfer.
+The source may change ``in_data`` and ``in_start``, or lower ``in_valid``,
+before the word moves. The block samples them only at a transfer.
 
 Word layout
 -----------
@@ -312,7 +313,8 @@ carry into the following block words, across row and block boundaries.
 
 A word accepted while the mode is not 2 ends a running burst, and its
 remaining bits are never inverted. A write to INJECT_SEED does not end it.
-Mode 3 steps the LFSR and inverts nothing.
+A running burst keeps the length B with which it started. Mode 3 steps the
+LFSR and inverts nothing.
 
 Register timing
 ---------------
@@ -518,6 +520,9 @@ Every counter is 32 bits, starts at 0 after reset, and saturates at
        included
      - When the word is accepted
 
+BLOCKS, INJECTED_BITS and the STATUS bits change at most four ``clk``
+cycles after the events of Tables 6 and 7.
+
 An erased symbol whose error value is zero adds to ERASURES only. A failed
 codeword adds nothing to CORRECTED_SYMBOLS.
 
@@ -623,13 +628,14 @@ meets it.
        rises only then.
    * - ``rst_n`` falls after the request is taken and before ``reg_ack`` rises
      - Performed after the core leaves reset, on reset values, even if the
-       core had already performed it. Exception: an access performed in the
-       last cycles before the core enters reset may be acknowledged with its
-       data from before the reset, and is then not repeated.
+       core had already performed it. Exception: an access that the core
+       performed one ``reg_clk`` period or more before it entered reset is
+       acknowledged with its data from before the reset and is not
+       repeated. One performed within that last ``reg_clk`` period can have
+       either outcome.
    * - ``rst_n`` falls while ``reg_ack`` is high
      - ``reg_ack`` stays high until the host lowers ``reg_req`` and then falls
-       normally. If the core still sees the request when it leaves reset, it
-       performs the access a second time and the result is not returned.
+       normally. The access is not performed again.
    * - ``reg_rst_n`` falls while a request is raised
      - A request taken at an edge before the port entered reset is performed
        once in the core. A request not yet taken is not performed. The host

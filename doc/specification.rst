@@ -1044,9 +1044,18 @@ each way and is not critical. Table 11 lists the paths that set the pipeline.
      - Coefficient update, then even and odd sums, then root test and the
        Forney divide inputs.
    * - Register port crossing
-     - ``set_max_delay -datapath_only`` of one destination period on the
-       synchronizer inputs, the held request fields and the read data, as
-       argued in section 8. No false path and no asynchronous clock group.
+     - ``set_max_delay`` of one ``clk`` period with ``-ignore_clock_latency``
+       and ``set_false_path -hold``, each only from the crossing's source
+       registers to the D pins of its destination registers. The ``reg_clk``
+       sources ``request_level``, ``held_write``, ``held_address`` and
+       ``held_data`` go to the first flop of ``u_request_sync`` and to
+       ``access_write``, ``access_address`` and ``access_write_data``. The
+       ``clk`` sources ``acknowledge_level`` and ``core_rdata`` go to the
+       first flop of ``u_acknowledge_sync`` and to ``reg_rdata``. The
+       four-phase protocol keeps the held fields and the read data stable
+       while the level that qualifies them is high, and the destination
+       reads them two edges or more after the first synchronizer flop
+       captures that level (section 8). No asynchronous clock group.
    * - SRAM input hold
      - The macro clock pins are hung on the tree about 60 ps ahead of the
        flops that drive them, so the 50 ps hold needs no buffer chains on
