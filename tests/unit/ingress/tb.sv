@@ -621,6 +621,18 @@ module tb;
         finish_case();
     endtask
 
+    // Framing event of the word accepted last before the stall
+    task automatic check_framing(string event_name, int accepted, int seen, bit last, string word_name);
+        if (accepted != 1) begin
+            fail($sformatf("the %s was not accepted before in_ready fell", word_name));
+        end
+        if (seen != accepted) begin
+            fail($sformatf("%0d %s events by the end of the stall, %0d accepted", seen, event_name, accepted));
+        end
+        $display("%s: %0d words accepted before release, the last %s, %0d %s events", case_name, case_words,
+                 last ? word_name : "a block word", seen, event_name);
+    endtask
+
     // Injector off, early start as the last word before the limit stalls
     task automatic early_start_case();
         restart("early start at a stall", 2'd0, 16'd0, 32'd1);
@@ -631,16 +643,7 @@ module tb;
         offer_words(BLOCK_WORDS, 1'b1);
 
         hold_flow(3000);
-        if (case_early != 1) begin
-            fail("the early start was not accepted before in_ready fell");
-        end
-        if (case_early_seen != case_early) begin
-            fail($sformatf("%0d early start events by the end of the stall, %0d early starts accepted",
-                           case_early_seen, case_early));
-        end
-        $display("%s: %0d words accepted before release, the last %s, %0d early start events", case_name,
-                 case_words, last_early ? "the early start" : "a block word", case_early_seen);
-
+        check_framing("early start", case_early, case_early_seen, last_early, "early start");
         finish_case();
     endtask
 
@@ -653,16 +656,7 @@ module tb;
         offer_words(BLOCK_WORDS, 1'b1);
 
         hold_flow(3000);
-        if (case_missing != 1) begin
-            fail("the word without a start was not accepted before in_ready fell");
-        end
-        if (case_missing_seen != case_missing) begin
-            fail($sformatf("%0d missing start events by the end of the stall, %0d words dropped",
-                           case_missing_seen, case_missing));
-        end
-        $display("%s: %0d words accepted before release, the last %s, %0d missing start events", case_name,
-                 case_words, last_missing ? "the dropped word" : "a block word", case_missing_seen);
-
+        check_framing("missing start", case_missing, case_missing_seen, last_missing, "dropped word");
         finish_case();
     endtask
 
