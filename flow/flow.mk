@@ -55,7 +55,9 @@ synth: $(FLOW_BUILD)/1_synth.odb
 
 $(FLOW_BUILD)/1_synth.odb: $(wildcard $(RTL_DIR)/*.sv) flow/config.mk flow/scripts/1_canonicalize.tcl $(SDC_FILES) | check-kit
 	@mkdir -p $(FLOW_BUILD)
-	$(ORFS_MAKE) synth
+	# The platform's rule for 1_2_yosys.v and 1_2_yosys.sdc names two targets, so a parallel make runs two
+	# syntheses into the same files. One job serializes them.
+	$(ORFS_MAKE) -j1 synth
 	$(ORFS_MAKE) vars
 	cp $(ORFS_WORK)/objects/asap7/willet_fec/base/vars.tcl $(FLOW_BUILD)/orfs_vars.tcl
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/1_synth.odb $(FLOW_BUILD)/
