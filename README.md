@@ -138,10 +138,12 @@ there, in the runs of this flow (records in `runs/`):
 
 `signoff/pending` lists the three targets of release 1.2 that are still missed (open items); every sign-off check passes without it.
 
-**RTL freeze: commit 78c4f00**, changed once since, by commit bd5da4e
-(finding DR-12 of the design review, from R09's routed timing). An RTL
-change after freeze needs a reason from a report, a review or a failing
-test.
+**RTL freeze: commit 78c4f00**, changed twice since: by commit bd5da4e
+(finding DR-12 of the design review, from R09's routed timing), and by
+commit 40814de for release 1.4 (the framing events and injected-bit count
+of a word that waits in the input register, from two failing stall cases
+of the ingress unit testbench). An RTL change after freeze needs a reason
+from a report, a review or a failing test.
 
 Table 2. Targets against measured results of release 1.0 (run R16 unless named); Table 1 gives what release 1.2 changed.
 
@@ -203,7 +205,11 @@ the sign-off SDC, and each mode and corner's pair of timing models, in a
 chip of one instance, with the routed block, seen to fail on planted faults
 in `make checks-selftest` and `make check-views-planted`; and the
 utilization, SLVT and grid track figures that the flow stages print. All
-passed on the final views of R17.
+passed on the final views of R17. The clock report fails on a register skew
+over 100 ps at SS and on an SRAM outside its clock window, every flow stage
+that prints the SLVT share stops when it is over 32% of cells, and the placed
+report of shift mode fails on any unconstrained endpoint, as that of func
+does. `make checks-selftest` shows each of these failing on planted figures.
 
 ## Open items
 
