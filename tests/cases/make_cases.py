@@ -179,9 +179,14 @@ def case_burst():
     case = Case("burst", control=2, seed=0x0B0257, rate=(15 << 16) | 60)
     for _ in range(2):
         case.send_block(willet.encode_block(willet.random_data(rng)))
-    require(case.outputs_match_clean(), case, "not all bursts corrected")
     require(case.counter("INJECTED_BITS") >= 64, case, "too few bursts")
     require(case.counter("CORRECTED_SYMBOLS") == 0, case, "errors reached the RS decoder")
+    # Two more blocks back to back: the input backs up, so words wait in the
+    # input register while bursts run.
+    for _ in range(2):
+        case.send_block(willet.encode_block(willet.random_data(rng)))
+    require(case.outputs_match_clean(), case, "not all bursts corrected")
+    require(case.counter("BLOCKS") == 4, case, "block count")
     return case
 
 
