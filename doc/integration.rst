@@ -15,23 +15,12 @@ input and hands corrected words to a payload checker on the stream output.
 Its functions, registers and pin protocols are given in the Willet-FEC
 Interface, and its codes and budgets in the Willet-FEC Specification.
 
-The figures below come from run R16, the run of record of release 1.0
-(run record R16, one ``make signoff`` from a clean checkout, its project
-checks and its sign-off run), or from run R17, the same for release 1.1,
-which rebuilt R16's layout unchanged and replaced the hand-off views of
-section 12, or from run R22, the first run of release 1.2's flow to pass sign-off,
-which changed the clock tree and the hold repair and nothing before
-placement. Run R23, one ``make signoff`` of release 1.2 from a clean
-checkout and an empty build folder, ended with a final database and
-parasitics equal to R22's line for line and the same sign-off figures, so
-R22's figures are R23's too. The clock, power and driver figures (Tables
-6, 10 and 14) are R22's, and the clock report and driver probe were run
-again on R23 with the same results; the other
-tables name their run, and those of R16 and R17 describe what release 1.2
-keeps (outline, pins, grid) or were not measured again. Release 1.3 (run
-R26, one ``make signoff`` from a clean checkout) rebuilt release 1.2's
-final database byte for byte and changed the timing models of section 12
-only; the model and driver figures there name their run.
+The figures below come from run R28, the run of release 1.4 (one
+``make signoff`` from a clean checkout, its project checks and its sign-off
+run), unless a table names another run. Release 1.4 is a new layout, made
+after a change to the ingress RTL and to the register port crossing
+constraints, with the outline, pins and grid of the earlier releases.
+Tables whose figures were not measured again keep their run name.
 
 Outline and orientation
 =======================
@@ -107,7 +96,7 @@ pin centres in the block's frame.
 
 The abstract LEF holds exactly these pins; ``make check-views`` compares
 name, direction, layer, rectangle, edge and order of all 245 signal pins
-with the final layout and found no difference on R17's views. The supply
+with the final layout and found no difference on R28's views. The supply
 pins ``VDD`` and ``VSS`` are the M7 straps of section 6.
 
 Placement next to the pins
@@ -161,7 +150,7 @@ reaches a signal pin only from outside the outline, along the pin's own
 track. On M7 the keep-outs are the supply straps of section 6 with 0.064 um
 on each side. ``make check-views`` (``scripts/check_abstract.py``) finds
 no point of the outline open on any of M1 to M7 farther than one pitch
-from a pin shape, and no obstruction over a pin (R17: M1, M2, M3 and M6
+from a pin shape, and no obstruction over a pin (R28: M1, M2, M3 and M6
 fully obstructed; 0.0034% of the outline open on M4 and 0.0043% on M5, the
 pin keep-outs; 3.254% on M7, the straps and their keep-outs).
 
@@ -237,7 +226,7 @@ checker flops to the block's registers, that is, clock them the insertion
 delay of Table 6 after the block's ``clk`` pin. Sign-off assumes a
 ``BUFx2_ASAP7_75t_R`` driving each clock pin.
 
-.. list-table:: Table 6. Insertion delay and skew, from the clock pin (R22)
+.. list-table:: Table 6. Insertion delay and skew, from the clock pin (R28, ``make clock-report``)
    :header-rows: 1
    :widths: 16 10 24 24 26
 
@@ -248,38 +237,38 @@ delay of Table 6 after the block's ``clk`` pin. Sign-off assumes a
      - Skew over all registers
    * - ``clk``
      - SS
-     - 441.6 ps
-     - 20.5 ps (241 registers)
-     - 64.7 ps (late), 65.4 ps (early)
+     - 501.4 ps (late), 428.6 ps (early)
+     - not measured on R28
+     - 61.2 ps (late), 54.8 ps (early)
    * - ``clk``
      - TT
-     - 332.1 ps
-     - 16.9 ps
+     - not reported
+     - not measured on R28
      - not reported (the clock report times SS and FF)
    * - ``clk``
      - FF
-     - 270.2 ps
-     - 14.3 ps
-     - 55.3 ps (late), 51.0 ps (early)
+     - 303.1 ps (late), 261.8 ps (early)
+     - not measured on R28
+     - 52.6 ps (late), 47.7 ps (early)
    * - ``reg_clk``
      - SS
-     - 154.5 ps
-     - 6.4 ps (76 registers)
-     - 12.5 ps (late), 4.1 ps (early)
+     - 168.7 ps (late), 139.2 ps (early)
+     - not measured on R28
+     - 11.6 ps (late), 3.3 ps (early)
    * - ``reg_clk``
      - TT
-     - 112.9 ps
-     - 2.1 ps
+     - not reported
+     - not measured on R28
      - not reported (the clock report times SS and FF)
    * - ``reg_clk``
      - FF
-     - 90.3 ps
-     - 0.9 ps
-     - 2.9 ps (late), 2.2 ps (early)
+     - 97.7 ps (late), 82.1 ps (early)
+     - not measured on R28
+     - 2.6 ps (late), 2.8 ps (early)
 
-The mean arrivals and port spreads are those of the sign-off ``clocks``
-check, which holds the port registers within 55.6 ps (5% of the period) of
-the mean; the skews over all registers are from ``make clock-report``. The
+The mean arrivals and the skews are those of ``make clock-report``, over
+25,887 ``clk`` and 79 ``reg_clk`` registers. The sign-off ``clocks`` check
+holds the port registers within 55.6 ps (5% of the period) of the mean. The
 timing models carry the least and greatest clock tree delay of each clock
 pin (``min_clock_tree_path`` and ``max_clock_tree_path``), which a chip
 clock tree builder can read.
@@ -359,7 +348,7 @@ names the same two registers as the func SDC of that corner. Table 8 gives
 the registers and their clock arrivals, counted from the clock source at
 the block's pin behind the specification's ``BUFx2_ASAP7_75t_R``.
 
-.. list-table:: Table 8. Reference registers and their clock arrival (R17, ``make check-views``)
+.. list-table:: Table 8. Reference registers and their clock arrival (R28, ``make check-views``)
    :header-rows: 1
    :widths: 14 10 40 18 18
 
@@ -370,24 +359,24 @@ the block's pin behind the specification's ``BUFx2_ASAP7_75t_R``.
      - Early
    * - ``clk``
      - slow
-     - ``u_chien_forney.head_even[2][2]$_DFF_P_``
-     - 520.6 ps
-     - 446.5 ps
+     - ``g_unit_reset[10].copy$_DFF_P_``
+     - 498.7 ps
+     - 431.4 ps
    * - ``clk``
      - fast
-     - ``u_chien_forney.locator[25][6]$_DFF_P_``
-     - 297.0 ps
-     - 256.9 ps
+     - ``u_key_equation_solver.reach[2]$_DFFE_PP_``
+     - 301.7 ps
+     - 263.2 ps
    * - ``reg_clk``
      - slow
-     - ``u_register_port.reg_rdata[24]$_SDFF_PN0_``
-     - 171.4 ps
-     - 139.9 ps
+     - ``u_register_port.reg_rdata[4]$_SDFF_PN0_``
+     - 169.0 ps
+     - 138.9 ps
    * - ``reg_clk``
      - fast
-     - ``u_register_port.held_data[26]$_DFF_P_``
-     - 94.7 ps
-     - 78.8 ps
+     - ``u_register_port.reg_rdata[20]$_SDFF_PN0_``
+     - 97.9 ps
+     - 82.0 ps
 
 A chip that times the block with the Liberty models needs none of these:
 it times its own registers against the models' arcs (section 12). The
@@ -421,11 +410,12 @@ Scan
 The flow stitches sixteen chains after placement. Chains 0 to 14 hold the
 ``clk`` flops and chain 15 the ``reg_clk`` flops, so no chain mixes the two
 domains and no chain ends on the first stage of a synchronizer. The kit's
-scan flop has an inverting output, so every chain inverts. Table 9 gives the
+scan flop has an inverting output, so a chain of an odd number of flops
+inverts and one of an even number does not. Table 9 gives the
 chains (``flow/scripts/settings.tcl``, ``scan_stitch.tcl``, the placement
-log of R16).
+log of R28).
 
-.. list-table:: Table 9. Scan chains (R16)
+.. list-table:: Table 9. Scan chains (R28)
    :header-rows: 1
    :widths: 22 16 22 40
 
@@ -433,11 +423,11 @@ log of R16).
      - Clock
      - Flops each
      - Ports
-   * - 0 to 6 and 8 to 13
+   * - 0, 5 and 10
      - ``clk``
      - 1,725
      - ``scan_in[n]`` to ``scan_out[n]``
-   * - 7 and 14
+   * - 1 to 4, 6 to 9 and 11 to 14
      - ``clk``
      - 1,726
      - ``scan_in[n]`` to ``scan_out[n]``
@@ -448,8 +438,8 @@ log of R16).
 
 ``scan_enable`` high selects shift in every scan flop and opens every clock
 gate; it must be low in functional mode. Both clocks shift at 100 MHz
-(10 ns). 25,956 flops in all; ``make scan-shift`` flushed all 16 chains of
-the R16 netlist in 3,516 shift cycles. The four instances can share
+(10 ns). 25,966 flops in all; ``make scan-shift`` flushed all 16 chains of
+the R28 netlist in 3,516 shift cycles. The four instances can share
 ``scan_enable`` and the shift clocks, and their chains can be concatenated
 or kept apart as the tester's channels allow.
 
@@ -545,7 +535,7 @@ chip of one instance holding the models' pins and capacitances, measures
 that arrival and the arrival at each input pin, and the models take the
 difference in.
 
-The models therefore match sign-off (within 0.002 ps on R17 and on R26)
+The models therefore match sign-off (within 0.002 ps on R28)
 for a chip that drives the pins as the specification does
 (``BUFx2_ASAP7_75t_R`` on every input, 4 fF on every output).
 
@@ -630,7 +620,7 @@ the M3 obstruction, and the func SDC without its derates. ``make
 checks-selftest`` does the same on a seven-cell block whose views the same
 stages write.
 
-.. list-table:: Table 12. Models against sign-off: the model's slack less the block's, worst of each kind over all ports and arcs (R17, ``make check-views``)
+.. list-table:: Table 12. Models against sign-off: the model's slack less the block's, worst of each kind over all ports and arcs (R28, ``make check-views``)
    :header-rows: 1
    :widths: 20 20 15 15 15 15
 
@@ -642,58 +632,58 @@ stages write.
      - shift fast
    * - Input setup
      - most optimism
-     - +0.000 ps (``in_data[0]``)
-     - +0.000 ps (``in_data[1]``)
-     - +0.002 ps (``in_data[58]``)
-     - +0.002 ps (``in_data[47]``)
+     - +0.001 ps (``reg_addr[1]``)
+     - +0.001 ps (``scan_in[15]``)
+     - +0.002 ps (``in_data[34]``)
+     - +0.001 ps (``scan_in[15]``)
    * - Input setup
      - most pessimism
-     - -0.001 ps (``reg_addr[1]``)
-     - -0.001 ps (``reg_addr[1]``)
-     - -0.001 ps (``in_data[57]``)
-     - -0.001 ps (``in_data[3]``)
+     - -0.001 ps (``reg_wdata[2]``)
+     - -0.000 ps (``in_data[3]``)
+     - -0.001 ps (``reg_wdata[2]``)
+     - -0.002 ps (``in_data[9]``)
    * - Input hold
      - most optimism
-     - +0.000 ps (``in_data[4]``)
-     - +0.000 ps (``reg_addr[0]``)
-     - +0.000 ps (``in_data[4]``)
-     - +0.000 ps (``reg_addr[0]``)
+     - +0.000 ps (``in_data[20]``)
+     - +0.000 ps (``scan_in[15]``)
+     - +0.000 ps (``in_data[20]``)
+     - +0.000 ps (``scan_in[15]``)
    * - Input hold
      - most pessimism
-     - -0.000 ps (``reg_addr[0]``)
-     - -0.000 ps (``in_data[33]``)
-     - -0.000 ps (``reg_addr[0]``)
-     - -0.000 ps (``in_data[33]``)
+     - -0.000 ps (``in_data[14]``)
+     - -0.000 ps (``in_data[37]``)
+     - -0.000 ps (``in_data[14]``)
+     - -0.000 ps (``in_data[37]``)
    * - Output setup
      - most optimism
-     - +0.000 ps (``out_data[5]``)
-     - +0.001 ps (``reg_rdata[1]``)
-     - +0.001 ps (``in_ready``)
-     - +0.001 ps (``reg_rdata[1]``)
+     - +0.000 ps (``in_ready``)
+     - +0.001 ps (``reg_rdata[5]``)
+     - +0.001 ps (``out_data[6]``)
+     - +0.001 ps (``reg_rdata[5]``)
    * - Output setup
      - most pessimism
-     - -0.001 ps (``reg_rdata[6]``)
-     - -0.000 ps (``out_data[21]``)
-     - -0.001 ps (``out_start``)
-     - -0.001 ps (``in_ready``)
+     - -0.001 ps (``reg_ack``)
+     - -0.000 ps (``out_data[4]``)
+     - -0.001 ps (``out_data[48]``)
+     - -0.001 ps (``out_data[60]``)
    * - Output hold
      - most optimism
-     - +0.000 ps (``out_data[4]``)
-     - +0.000 ps (``in_ready``)
-     - +0.000 ps (``out_data[4]``)
-     - +0.000 ps (``in_ready``)
+     - +0.000 ps (``scan_out[1]``)
+     - +0.000 ps (``out_data[0]``)
+     - +0.000 ps (``scan_out[1]``)
+     - +0.000 ps (``out_data[0]``)
    * - Output hold
      - most pessimism
-     - -0.000 ps (``scan_out[12]``)
-     - -0.000 ps (``out_data[4]``)
-     - -0.000 ps (``scan_out[12]``)
-     - -0.000 ps (``out_data[4]``)
+     - -0.000 ps (``scan_out[8]``)
+     - +0.000 ps (``in_ready``)
+     - -0.000 ps (``scan_out[8]``)
+     - +0.000 ps (``in_ready``)
 
 Each mode and corner compares 960 arcs (964 in shift, where
-``scan_enable`` is timed), and each hand-off SDC gives sign-off's own worst
-slack: setup +10.446 ps and hold +5.143 ps at func slow, +310.935 ps and
-+1.138 ps at func fast, +4,614.711 ps and +5.143 ps at shift slow,
-+5,142.887 ps and +1.138 ps at shift fast, the figures of the sign-off run.
+``scan_enable`` is timed), and each hand-off SDC gives the sign-off SDC's
+own worst slack on R28: setup +10.118 ps and hold +18.031 ps at func slow,
++308.828 ps and +2.738 ps at func fast, +4,780.352 ps and +18.031 ps at
+shift slow, +5,201.297 ps and +2.738 ps at shift fast.
 
 Paths the models leave out
 --------------------------
@@ -702,7 +692,7 @@ Table 13 gives the block's slack on the paths that only ``set_max_delay``
 bounds, timed with the sign-off SDC (``bounded`` rows of the check's
 tables). The chip bounds them in its own SDC.
 
-.. list-table:: Table 13. Paths that only ``set_max_delay`` bounds: the block's slack behind the specification's driver (R17, ``make check-views``)
+.. list-table:: Table 13. Paths that only ``set_max_delay`` bounds: the block's slack behind the specification's driver (R28, ``make check-views``)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -713,13 +703,13 @@ tables). The chip bounds them in its own SDC.
      - Hold
    * - ``rst_n``
      - one ``clk`` period from the pin
-     - 531.3 / 783.9 ps
-     - 9,420.3 / 9,672.9 ps
+     - 548.8 / 777.5 ps
+     - 9,437.8 / 9,666.5 ps
      - none
    * - ``reg_rst_n``
      - one ``reg_clk`` period from the pin
-     - 9,761.7 / 9,872.0 ps
-     - 9,761.7 / 9,872.0 ps
+     - 9,767.2 / 9,870.3 ps
+     - 9,767.2 / 9,870.3 ps
      - none
 
 Another driver

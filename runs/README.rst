@@ -7,9 +7,8 @@ the flow's own timing report at the stage reached (SS corner, 5% derates,
 33 ps setup uncertainty), not from ``signoff``. A record of each run that
 decided something stands beside this table. ``signoff.csv`` holds the
 main figures of a whole sign-off run; it is written by ``signoff run
-signoff/willet_fec.toml --record``, now by run R26 (the clean build of
-release 1.3, whose figures equal R23's for release 1.2 line for line; R21's
-and R16's before it), and later whole runs are compared with it.
+signoff/willet_fec.toml --record``, now by run R28 (the clean build of
+release 1.4; R26's, R23's, R21's and R16's before it), and later whole runs are compared with it.
 
 .. list-table:: Table 1. Runs
    :header-rows: 1
@@ -311,3 +310,27 @@ and R16's before it), and later whole runs are compared with it.
      - 0
      - 0 router violations; sign-off routing, drc and lvs pass
      - 22,008
+   * - R27
+     - 7888a90, 398affa and 952f529, three attempts at release 1.4, each
+       ``make signoff`` from a clean checkout with an empty build folder
+     - synthesis race (7888a90); final database and views, machine shut
+       down in the model steps (398affa); stopped in the detailed route
+       when the mutant check failed on the same commit (952f529)
+     - +10.1 flow (func SS, repair stage, 398affa)
+     - 0.00
+     - +2.7 flow (FF, 398affa)
+     - not read (build lost)
+     - not read (build lost)
+     - not read (build lost)
+   * - R28
+     - a033408, one ``make signoff SIGNOFF_ARGS=--record`` from a clean
+       checkout with an empty build folder, 294 minutes; then ``signoff run
+       --release`` on its build
+     - whole sign-off run: ``SIGNOFF PASS`` (28 passed); release run:
+       not ended when recorded
+     - +10.1 sign-off (func SS)
+     - 0.00
+     - +2.7 sign-off (FF)
+     - 0
+     - 0 router violations; sign-off routing, drc and lvs pass
+     - 21,873

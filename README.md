@@ -8,135 +8,80 @@ clock of 900 MHz at the SS corner (0.63 V, 100 C).
 
 ![routed layout](doc/images/routed.png)
 
-The routed design of runs R22, R23 and R26 (releases 1.2 and 1.3, the same layout): the two bank clusters of
+The routed design of run R28 (release 1.4): the two bank clusters of
 four SRAMs at the north-west and north-east, their inner columns facing the
 die centre, the delay-line pair between them at the north edge, the logic
 below. Wires are coloured by layer; supply nets are hidden.
 
 ## Status
 
-**Release 1.3: commit 45286ca, SIGNOFF PASS** from run R26 (record
-`runs/R26-release-1-3.rst`): one `make signoff SIGNOFF_ARGS=--record` from
-a clean checkout of commit 45286ca with an empty build folder (157 minutes, `SIGNOFF PASS`, 28 passed, figures written to `runs/signoff.csv`, which equal release 1.2's line for line),
-then `signoff run signoff/willet_fec.toml --release -j 8` on its build
-(45 minutes, `SIGNOFF PASS`, 29 passed, record 16 of 16). Release 1.3 changes the timing models only: every arc
-related to a clock pin is a table over the transition at that pin, timed
-behind five drivers of the clock pins, so that a chip that drives the
-clocks with another cell than the specification's reads the block's own
-timing (Willet-FEC Integration, sections 12.1 and 12.5). R26's final
-database is release 1.2's: its final DEF equals R24's byte for byte, and
-R24 repeats R23 (records `runs/R24-rebuild-1-2.rst`,
-`runs/R23-release-1-2-clean.rst`). The repair stage also gained a power
-recovery section, which is off in the release (trial P2 of run record
-R25).
+**Release 1.4: commit a033408, SIGNOFF PASS** from run R28 (record
+`runs/R28-release-1-4.rst`). It was one `make signoff SIGNOFF_ARGS=--record`
+from a clean checkout of commit a033408 with an empty build folder (294
+minutes beside a CI dry run and a mutant check, `SIGNOFF PASS`, 28 passed, figures written to `runs/signoff.csv`).
+The release run, `signoff run signoff/willet_fec.toml --release -j 8` on its
+build, started at 01:44 and had not ended when this README was written. Release 1.4
+is a new layout that carries three changes:
 
-Table 0. What changed from release 1.2 (R23) to release 1.3 (R26).
+- RTL (commit 40814de). A word's framing events (STATUS `start_missing`,
+  `start_early`) and its injected-bit count now follow the word's acceptance
+  by a fixed number of `clk` cycles, and this holds while the word waits in
+  the input register because the input is backed up. The event comes one
+  cycle after the acceptance edge and the count two. STATUS and
+  INJECTED_BITS follow within the four cycles that the Interface allows
+  (below Table 7). The injected data, the block period and the latency are
+  unchanged. The ingress unit testbench checks each word cycle by cycle in
+  two stall cases. It fails on the RTL before the change (679 errors;
+  INJECTED_BITS 9,208 of 9,209) and passes on this one. The top bench's
+  `burst` case gained two blocks, offered back to back (commit a033408), so
+  that the mutant check reaches the burst state of a waiting word.
+- Constraints (commit 27ddf12). The register port's crossing exceptions
+  (`set_max_delay` of one `clk` period and no hold check) run from the
+  port's own source registers to its destination D pins only: 40 endpoints
+  from `reg_clk` to `clk` and 33 back. `scan_enable` is therefore timed into
+  the 79 `reg_clk` scan flops and the test enables of the port's 2 clock
+  gates in shift, for setup and hold at SS, TT and FF. The constraints
+  stop on any other count.
+- Own checks (commit d64c09b). Each one now fails when its target is
+  missed: the SLVT share over 32% at every stage that reports it, the repair
+  stage included; the clock report on an SRAM outside its window or a
+  register skew over 100 ps at SS; and the placed shift report on any
+  unconstrained endpoint.
 
-| Figure | Release 1.2 | Target | Release 1.3 |
+Table 0. Release 1.3 (R26) against release 1.4 (R28).
+
+| Figure | Release 1.3 | Target | Release 1.4 |
 |---|---|---|---|
-| Models against the block with `BUFx12f_ASAP7_75t_R` on every pin (`probe_driver.sh`), most optimistic arc | 3.1 ps at func slow (output hold, `reg_ack`), 1.2 ps at func fast | at most 3 ps, both corners | no arc optimistic at func slow (most optimistic -0.14 ps), 0.8 ps at func fast (input hold, `in_data[47]`) |
-| The same with `BUFx4f`, `BUFx6f`, `BUFx8` at func slow | 2.0, 2.7, 2.8 ps | (no target) | 1.1, 0.9, 1.1 ps |
-| Models against sign-off behind the specification's driver (`make check-views`) | within 0.002 ps | within 1 ps | within 0.002 ps, all four views |
-| Power at TT, workload run (clock network) | 118.0 mW (9.40 mW) | at most 117.0 mW (9.0 mW) | 118.0 mW (9.40 mW), unchanged (missed; three attempts, see open items) |
-| Setup at func SS / hold at FF (sign-off) | +22.1 ps / +5.1 ps | met | +22.1 ps / +5.1 ps |
+| INJECTED_BITS after the issue's stall case 1 (ingress unit testbench) | 9,208 of 9,209 | every accepted bit counted | 9,209 |
+| `scan_enable` into the 81 `reg_clk` endpoints in shift | hold not timed (crossing exception) | setup and hold met at SS, TT and FF | timed, worst hold +403.2 / +298.6 / +240.3 ps at SS / TT / FF (flow extraction); sign-off shift slack passes |
+| Excepted endpoints (`signoff` figure) | 462 | (no target) | 300 (100 a corner: the 73 register-port crossing endpoints and the paths that only `set_max_delay` bounds) |
+| Setup at func SS / hold at FF (sign-off) | +22.1 ps / +5.1 ps | met | +10.1 ps / +2.7 ps |
+| Cells synthesized / final | 125,640 / 144,555 | at most 250,000 | 125,604 / 142,863 |
+| SLVT share of cells | 7.5% | at most 32% | 7.2% (10,217 of 142,863) |
+| Hold buffers (final database) | 8,032 | at most 7,700 | 7,218 |
+| Mean `clk` insertion at the registers, SS late, flow extraction | 476.5 ps | at most 420 ps | 501.4 ps (missed) |
+| Register skew at SS, late, flow extraction | 64.7 ps | at most 100 ps | 61.2 ps |
+| Power at TT, workload run (clock network) | 118.0 mW (9.40 mW) | at most 117.0 mW (9.0 mW) | 117.4 mW (9.18 mW) (missed, closer) |
+| Static IR drop, worst rail | 2.54% | at most 3% | 2.37% (VSS; VDD 2.20%) |
+| Block period (`block_cycles`) | 5,169 cycles | at most 5,440 | 5,169 cycles |
 
-**Release 1.2: commit 333f007 (tag `v1.2`), SIGNOFF PASS** from run R23 (record
-`runs/R23-release-1-2-clean.rst`): one `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout of commit 333f007 with an
-empty build folder (159 minutes, `SIGNOFF PASS`, 28 passed, figures
-written to `runs/signoff.csv`), then `signoff run
-signoff/willet_fec.toml --release -j 8` on its build: `SIGNOFF PASS` (29 passed, record 16 of 16 against R23's own figures).
-Commit 333f007 carries the flow of commit 2bbf332; the commits after it
-change documents and run records only. Release 1.2 changes the clock tree
-and the hold repair and nothing before the placed database: the RTL,
-floorplan, outline, macro placement, pins and power grid are release
-1.1's. On the way (record `runs/R21-release-1-2.rst`), run R21, the clean
-build of commit 6fc25d2, passed every check but one: one register clock
-pin had 60.75 ps of slew at TT against 60 ps. The repair stage then
-learned to swap the driver of such a pin to a faster threshold voltage
-(commit 2bbf332), and R22 rebuilt R21's build from the repair stage on
-and passed. R23's final database equals R22's line for line (its final
-DEF and timing report are byte for byte R22's), so the figures below,
-measured on R22, are R23's; the clock report and the driver probe were run
-again on R23 with the same results.
+No ECO script or patch stands outside the flow. The repair stage
+(`5_eco.tcl`) is part of every build.
 
-Table 1. What changed from release 1.1 (R16, R17) to release 1.2 (R22 and R23).
+Earlier releases stay buildable from their commits, each signed off from a
+clean build. Their records are in `runs/`:
 
-| Figure | Release 1.1 | Target of 1.2 | Release 1.2 |
-|---|---|---|---|
-| Hold buffers, tree stage and global route (final database) | 15,386 | at most 7,700 | 8,032 (missed, see open items) |
-| Clock delay buffers: tree builder's root, gates, leaves, global route | 42 + 4,160 | at most 2,000 | 42 + 56 + 667 + 914 = 1,679 |
-| Mean `clk` insertion at the registers, SS late, flow extraction (`make clock-report`) | 520.2 ps | at most 420 ps | 476.5 ps (missed) |
-| Final cells (sign-off placed cells) | 154,434 | at most 145,000 | 144,555 |
-| Power at TT, workload run (clock network) | 119.5 mW (10.5 mW) | at most 117.0 mW (9.0 mW) | 118.0 mW (clock 9.40 mW) (missed) |
-| Models against the block with `BUFx12f_ASAP7_75t_R` on every pin (`probe_driver.sh`), most optimistic | 10.2 ps at func slow, 2.9 ps at func fast | at most 3 ps, both corners | 3.1 ps at func slow (missed by 0.1 ps), 1.2 ps at func fast |
-| Setup at func SS / hold at FF (sign-off) | +10.4 ps / +1.1 ps | met | +22.1 ps / +5.1 ps |
-| Register skew at SS, late, flow extraction | 75.4 ps | at most 100 ps | 64.7 ps |
-| Worst clock pin slew at TT (sign-off) | 59.07 ps | at most 60 ps | 58.59 ps |
-| SRAM offset against their own registers | -53.7 to -109.8 ps | inside -170 to -24 ps | all inside: -41.5 to -97.5 ps against read-data registers, -48.5 to -96.4 ps against launch registers (SS, late) |
-| SLVT share of cells | 7.0% | at most 32% | 7.5% (10,816 of 144,555 cells) |
-| Static IR drop, worst rail | 2.58% (VSS) | at most 3% | 2.54% |
-| Block period (`block_cycles`) | 5,169 cycles | unchanged | 5,169 cycles |
-| Die area and outline | 92,566 um2, 345.60 x 267.84 um | unchanged | unchanged |
+- Release 1.3: commit 45286ca, run R26. Timing models with clock arcs as
+  tables over the clock pin's transition, on release 1.2's layout.
+- Release 1.2: commit 333f007, runs R21 to R23. A new clock
+  tree and hold repair, with the RTL, floorplan and grid of release 1.1.
+- Release 1.1: commit 59d42af, run R17. Own timing models and
+  abstract, with the view check, on release 1.0's layout.
+- Release 1.0: commit 5fd820c, run R16, the first layout that
+  signs off. R14 and R15 before it led to the repair stage on the routed
+  database.
 
-How it was reached (run records R18 to R20): the hold margins were measured
-endpoint by endpoint on R17's layout, by kind; the tree stage no longer
-repairs hold, and the global route repairs it with 15 ps in place of
-20 ps. Each clock port drives a root buffer beside its pin. The leaf balance
-aims at the 90th percentile of the register arrivals in place of the 98th,
-balances each early gated subtree once ahead of its clock gate, and now
-counts every register of a leaf (it counted only the last one before). A
-tree that fed the clock gates from the register tree instead of the tree
-builder's own gate tree reached 464.5 ps of mean insertion on the tree
-stage's estimate, but cost 16,590 hold buffers and was not taken.
-
-**Release 1.1: commit 59d42af** (tag `v1.1`, run R17, `SIGNOFF PASS`)
-stays buildable from its commit. It changed only the hand-off
-views and their check; the RTL, the flow up to the final database and the
-sign-off configuration are those of release 1.0:
-
-- Timing models for each mode (`func`, `shift`) at each corner (slow,
-  fast), an early and a late library each, read with `read_liberty -min`
-  and `-max`, measured on the routed block with its SPEF and sign-off SDC
-  (5% derates, 10% on the SRAMs, no clock uncertainty): early and late
-  clock-to-output at seven loads on every output, setup and hold on every
-  input, supply pins `VDD` and `VSS` as `pg_pin`. They replace
-  `write_timing_model`, whose models were up to 53.6 ps optimistic and had
-  only the late clock-to-output arc.
-- The abstract obstructs M1 to M7 and V0 to V6 over the whole outline,
-  except one track pitch around each pin shape.
-- An SDC for each mode at each corner, since sign-off names a different
-  reference register at SS and FF, with the derates' `-cell_delay
-  -net_delay` written out and each SRAM derate once.
-- `make check-views` times each pair of models in a chip of one instance
-  against the routed block with the sign-off SDC, port by port and arc by
-  arc, both modes, both corners (limits: 1 ps optimistic, 15 ps
-  pessimistic), each hand-off SDC against the sign-off SDC (within
-  0.01 ps), and the obstructions against the outline. On R17 every arc
-  agrees within 0.002 ps and every SDC gives sign-off's own worst
-  slack. `make check-views-planted` sees it fail on a planted optimistic
-  arc, a late-only model, a gap in the abstract, an SDC without derates
-  and a moved pin.
-
-**Release 1.0: commit 5fd820c** (tag `v1.0`, run R16, record
-`runs/R16-signoff-pass.rst`) stays buildable from its commit. The way
-there, in the runs of this flow (records in `runs/`):
-
-- R14, the first whole `make signoff` from a clean checkout (commit
-  dbf615e), ended `SIGNOFF OPEN` with setup at func SS (-8.7 ps on 2
-  endpoints) and slew at SS (19 pins, worst 0.369 ns) open; every other
-  class passed.
-- R15 (commit d78e9f8) added a repair stage that swaps cells on the routed
-  database to a faster threshold voltage of the same cell (70 cells), which
-  moves no cell and no wire. Sign-off read setup +10.4 ps and no slew pin
-  over 0.304 ns, but the stage saved its database after extraction, which
-  dropped the detailed router's patches, and `routing`, `drc` and `lvs`
-  failed.
-- R16 (commit 5fd820c) decides the swaps on the extracted wires and makes
-  them on the unextracted routed database in a session of its own; its
-  DEF's nets equal those of the detailed route line for line.
-
-`signoff/pending` lists the three targets of release 1.2 that are still missed (open items); every sign-off check passes without it.
+`signoff/pending` lists the two targets of release 1.2 that are still missed (open items). Every sign-off check passes without it.
 
 **RTL freeze: commit 78c4f00**, changed twice since: by commit bd5da4e
 (finding DR-12 of the design review, from R09's routed timing), and by
@@ -145,51 +90,50 @@ of a word that waits in the input register, from two failing stall cases
 of the ingress unit testbench). An RTL change after freeze needs a reason
 from a report, a review or a failing test.
 
-Table 2. Targets against measured results of release 1.0 (run R16 unless named); Table 1 gives what release 1.2 changed.
+Table 2. Targets against measured results of release 1.4 (run R28 unless named).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Sustained block period, three iterations | at most 5,440 cycles | 5,169 cycles (C = 192) | bench `test=workload`, R16 sign-off |
-| Cell count against the estimate | twice the corrected estimate of 124,000 at most | 125,650 synthesized; 132,567 placed, 142,589 after the tree, 154,434 final | R16 |
-| Die area (goal at RTL freeze) | 91,300 to 93,900 um2 | 92,566 um2 (345.60 x 267.84 um; `signoff` goals pass) | R16 |
-| Starting utilization | 48% | 47.9% (core 341.3 x 263.5 um, aspect 1.30) | R16 |
-| Final utilization | reported | 53.2% (logic cells 22,725 um2 and macros 25,153 um2 over a 89,934 um2 core) | R16 |
-| Clock `clk`, func, placed | WNS no worse than -55 ps at placement | WNS +22.3 ps (met) | R16 |
-| Clock `clk`, func, after the tree | 1.111 ns at SS | setup WNS +32.9 ps, hold +9.0 ps after 4,053 hold buffers (placement estimate) | R16 |
-| Clock `clk`, global route | no violation at SS, TT and FF | setup +41.8 ps, hold +19.8 ps, no failing endpoint, after 11,333 hold buffers (routed estimate) | R16 |
-| Clock `clk`, func, routed and extracted (flow) | no violation at SS and FF | setup WNS -8.7 ps after the detailed route, +10.4 ps after the repair stage's 70 threshold-voltage swaps; hold WNS +1.8 ps | R16 |
-| Clock `clk`, shift; `reg_clk` | 10 ns | shift setup WNS +4,616.5 ps with `scan_enable` timed; hold as func | R16 |
+| Sustained block period, three iterations | at most 5,440 cycles | 5,169 cycles (C = 192) | bench `test=workload`, R28 sign-off |
+| Cell count against the estimate | twice the corrected estimate of 124,000 at most | 125,604 synthesized; 132,587 placed, 135,284 after the tree, 142,863 final | R28 |
+| Die area (goal at RTL freeze) | 91,300 to 93,900 um2 | 92,566 um2 (345.60 x 267.84 um; `signoff` goals pass) | R28 |
+| Starting utilization | 48% | 47.9% (synthesized cells 17,947 um2 and macros 25,153 um2 over a 89,934 um2 core, 341.3 x 263.5 um, aspect 1.30) | R28 |
+| Final utilization | reported | 52.3% (logic cells 21,873 um2 and macros 25,153 um2) | R28 |
+| Clock `clk`, func, placed | WNS no worse than -55 ps at placement | WNS -21.5 ps, TNS -79.8 ps (placed report, ideal clocks) | R28 |
+| Clock `clk`, func, after the tree | 1.111 ns at SS | setup WNS +46.2 ps; hold WNS -38.0 ps before repair (the tree stage leaves hold to the global route) | R28 |
+| Clock `clk`, global route | no violation at SS, TT and FF | setup +43.2 ps, hold +15.1 ps, no failing endpoint, after 7,218 hold buffers (routed estimate) | R28 |
+| Clock `clk`, func, routed and extracted (flow) | no violation at SS and FF | setup WNS -0.4 ps after the detailed route, +10.1 ps after the repair stage's 54 threshold-voltage swaps; hold WNS +2.7 ps at FF | R28 |
+| Clock `clk`, shift; `reg_clk` | 10 ns | shift setup WNS +4,775.7 ps, hold +2.7 ps; `scan_enable` into the 81 `reg_clk` endpoints (79 SE pins, 2 clock gate test enables) timed at SS, TT and FF, worst setup +4,780.4 ps and hold +240.3 ps (flow extraction) | R28 |
 | Setup / hold uncertainty | 33 ps / 8 ps | in the SDC | `flow/constraints` |
 | Port budgets | 445 ps in, 500 ps out, 4.5 ns register port | in the SDC through `at_mean_arrival`; `signoff --early` passes sdc, constrained and exceptions | CI |
-| SLVT share of cells | at most 32% | 7.0% (10,802 of 154,434 cells) | R16 |
-| M6 grid track share | at most 20% | 15.8% (650 of 4,118 tracks) | R16 |
-| M7 grid track share | at most 30% | 3.5% (187 of 5,333 tracks) | R16 |
-| Clock skew at the registers | at most 100 ps at SS, extracted (aim 60) | `clk` 75.4 ps (flow extraction, slow, late; 68.6 ps at FF); 76.9 ps on the global route; `reg_clk` 12.6 ps | R16 |
-| SRAM clock pins inside their window | -170 to -20 ps against their own registers | all ten inside: -59.1 to -109.8 ps against their read-data registers, -53.7 to -85.6 ps against their launch registers (slow, extracted, `make clock-report`) | R16 |
-| Global route overflow | none | none (21.0% of the capacity used on the first route) | R16 |
-| Detailed route | no violation | 0 violations after 8 iterations; 0 antenna faults; the repair stage changes no wire | R16 |
-| No shapes on M8, M9, V7, V8 | none | none (`make check-gds`) | R16 |
-| Scan chains | 16, shift through every chain | 16 chains, 3,516 shift cycles on the final netlist (`make scan-shift`) | R16 |
-| Setup and hold at SS, TT and FF, both modes, extracted (`signoff` slack) | no violation | met in both modes at SS, TT and FF: setup +10.4 ps at func SS (`scalar_b[0][3]` to `theta[12][4]` in the key-equation solver), hold +5.1 ps at SS, +8.8 ps at TT and +1.1 ps at FF | R16 |
-| Slew, load and port buffers (`signoff` electrical) | within limits | no pin over the 0.32 ns slew limit (worst 0.304 ns at SS), none over the load limit (worst 20.0 of 23.0 fF); every port buffered | R16 |
-| Clock slew and skew at the registers (`signoff` clocks) | within limits | every clock item passes: worst clock pin slew 59.07 ps at TT (limit 60 ps); port registers within 19.7 ps of the mean at SS (limit 55.6 ps) | R16 |
-| Static IR drop per rail | at most 3% | VDD 2.28%, VSS 2.58% (`signoff` ir, both rails pass) | R16 |
-| DRC and LVS | clean | DRC passes (258 rules; no marker outside the rules that stock blocks break too); LVS passes against the LEF views (0 opens, 0 shorts); `routing` passes (0 violations) | R16 |
-| Netlist against the RTL (`signoff` rtl, equiv, gatesim) | equal | equiv passes, gatesim passes the bench on both netlists, and rtl shows every register equal (195 of 80,687 compare points rest on 20,000 random cycles, as the check allows) | R16 |
-| Power | reported | 119.5 mW at TT on the workload run (macros 72.0 mW, clock 10.5 mW, leakage 1.5 mW) | R16 |
-| Line and branch coverage | 90% | 99.85% lines, 99.10% branches | R16 sign-off |
-| Mutants | 85% of 30 and 70% of 20 | 90% (27 of 30, 3 proved equivalent by the check) and 95% (19 of 20, 1 proved equivalent, 1 set aside by rule); survivors below | R16 sign-off |
-| Hand-off views against sign-off (models in a chip of one instance, SDCs over the routed netlist) | no arc over 1 ps optimistic or 15 ps pessimistic, both modes, slow and fast; each SDC gives sign-off's slack | every arc within +0.002 / -0.001 ps (960 arcs a mode and corner, 964 in shift); each SDC gives sign-off's worst setup and hold and every port's slack to 0.001 ps; obstructions leave nothing open away from a pin | R17 |
+| SLVT share of cells | at most 32% | 7.2% (10,217 of 142,863 cells); every stage under 7.7% | R28 |
+| M6 grid track share | at most 20% | 15.8% (650 of 4,118 tracks) | R28 |
+| M7 grid track share | at most 30% | 3.5% (187 of 5,333 tracks) | R28 |
+| Clock skew at the registers | at most 100 ps at SS, extracted (aim 60) | `clk` 61.2 ps (flow extraction, slow, late; 54.8 ps early, 52.6 ps at FF late); `reg_clk` 11.6 ps (`make clock-report`) | R28 |
+| SRAM clock pins inside their window | -170 to -20 ps against their own registers | all ten inside: -49.7 to -90.1 ps against their read-data registers, -43.5 to -91.4 ps against their launch registers (slow, late, `make clock-report`) | R28 |
+| Global route overflow | none | none (20.8% of the capacity used) | R28 |
+| Detailed route | no violation | 0 violations after 9 iterations; 0 antenna faults; the repair stage changes no wire | R28 |
+| No shapes on M8, M9, V7, V8 | none | none (`make check-gds`) | R28 |
+| Scan chains | 16, shift through every chain | 16 chains, 3,516 shift cycles on the final netlist (`make scan-shift`) | R28 |
+| Setup and hold at SS, TT and FF, both modes, extracted (`signoff` slack) | no violation | met in both modes at SS, TT and FF: setup +10.1 ps at func SS (`scalar_a[3][10]` to `theta[3][2]` in the key-equation solver), hold +18.0 ps at SS, +11.3 ps at TT and +2.7 ps at FF; shift setup +4,780.4 ps at SS (`scan_enable` to a `reg_clk` SE pin) | R28 |
+| Slew, load and port buffers (`signoff` electrical) | within limits | no pin over the 0.32 ns slew limit (worst 0.306 ns at SS), none over the load limit (worst 19.4 of 23.0 fF); every port buffered | R28 |
+| Clock slew and skew at the registers (`signoff` clocks) | within limits | every clock item passes: worst clock pin slew 44.0 ps at TT (limit 60 ps); port registers within 27.2 ps of the mean at SS (limit 55.6 ps) | R28 |
+| Static IR drop per rail | at most 3% | VDD 2.20%, VSS 2.37% (`signoff` ir, both rails pass) | R28 |
+| DRC and LVS | clean | DRC passes (258 rules; no marker outside the 14 rules that stock blocks break too); LVS passes against the LEF views (0 opens, 0 shorts); `routing` passes (0 violations) | R28 |
+| Netlist against the RTL (`signoff` rtl, equiv, gatesim) | equal | equiv passes, gatesim passes all 12 runs on both netlists, and rtl shows every register equal (198 of 80,718 compare points rest on 20,000 random cycles, as the check allows) | R28 |
+| Power | reported | 117.4 mW at TT on the workload run (macros 72.0 mW, clock 9.18 mW, registers 17.8 mW, leakage 1.46 mW) | R28 |
+| Line and branch coverage | 90% | 99.85% lines, 99.11% branches | R28 sign-off |
+| Mutants | 85% of 30 and 70% of 20 | 86.7% (26 of 30, 2 proved equivalent by the check) and 85% (17 of 20); survivors below | R28 sign-off |
+| Hand-off views against sign-off (models in a chip of one instance, SDCs over the routed netlist) | no arc over 1 ps optimistic or 15 ps pessimistic, both modes, slow and fast; each SDC gives sign-off's slack | every arc within +0.002 / -0.002 ps (960 arcs a mode and corner, 964 in shift); each hand-off SDC gives the sign-off SDC's worst setup and hold (func slow +10.118 / +18.031 ps, func fast +308.828 / +2.738 ps, on the flow's extraction) and every port's slack within 0.01 ps; obstructions leave nothing open away from a pin | R28 |
 
 The requirement's estimate of about 50,000 cells was low by a factor of
-2.5; the locked cell ceiling is now twice the corrected estimate of 124,000
-synthesized cells, and R16's synthesis (125,650 cells) and final layout
-(154,434 cells) are inside it. The specification accounts for the excess
+2.5. The locked cell ceiling is twice the corrected estimate of 124,000
+synthesized cells, and R28's synthesis (125,604 cells) and final layout
+(142,863 cells) are inside it. The specification accounts for the excess
 unit by unit (Table 8 there). `COLUMN_ACCUMULATORS` is 192, the value
 nearest the estimate that holds the block period (271 cycles to spare). Of
-the 28,784 cells added after synthesis in R16, 5,862 are placement
-buffers, 243 port buffers, 4,160 clock delay buffers of the tree stage,
-and 15,386 hold buffers of the tree and global-route stages.
+the 17,259 cells added after synthesis in R28, 7,218 are hold buffers of
+the global route.
 
 The level is flat, so flat timing across a hierarchy of hardened blocks
 does not apply to it.
@@ -205,7 +149,7 @@ the sign-off SDC, and each mode and corner's pair of timing models, in a
 chip of one instance, with the routed block, seen to fail on planted faults
 in `make checks-selftest` and `make check-views-planted`; and the
 utilization, SLVT and grid track figures that the flow stages print. All
-passed on the final views of R17. The clock report fails on a register skew
+passed on the final views of R28. The clock report fails on a register skew
 over 100 ps at SS and on an SRAM outside its clock window, every flow stage
 that prints the SLVT share stops when it is over 32% of cells, and the placed
 report of shift mode fails on any unconstrained endpoint, as that of func
@@ -213,74 +157,66 @@ does. `make checks-selftest` shows each of these failing on planted figures.
 
 ## Open items
 
-- CI: 14.4 minutes on a clean clone of commit 6fc25d2 with an empty HOME,
-  beside run R21 (Table 3). CI on the landing of commit 333f007 passed
-  (20.2 minutes as CI reported it), and a clean clone of commit d5a712c
-  with an empty HOME passed in 17.8 minutes (Table 3). The commits after
-  333f007 change documents and run records only. For release 1.3, a clean clone of
-  commit 20f4c8f with an empty HOME passed `.ci/run` in 19.0 minutes.
-- Three targets of release 1.2 are missed and stand in `signoff/pending`
-  with their best figures, each after three attempts: hold buffers (8,032
-  against at most 7,700) and mean `clk` insertion (476.5 ps against at
-  most 420 ps), three trees taken to the global route (run record R20);
-  power at TT (118.0 mW against at most 117.0 mW, clock network 9.40 mW
-  against 9.0 mW), the release tree, power recovery by slower threshold
-  voltage (117.5 mW, clock unchanged, setup +22.1 to +1.6 ps, so left out
-  of the release) and the clock buffers swapped to RVT (1 to 3% of the
-  clock's power, skew over its limit), run record R25. Where the power
-  goes: the SRAMs draw 72.0 mW and the registers 17.9 mW, the hold and
-  delay buffers 1.79 mW. The fourth, the models with
-  `BUFx12f_ASAP7_75t_R` on every pin, is met by release 1.3.
-- The global route's log reports 6,108 hold buffers inserted (6,105 and
-  3), the final database holds 8,032 cells named `hold*` (all BUFx2 RVT,
-  none before the global route). The database count is the one that
-  stands. In the trial databases of run record R20, T1's count equals its
-  log line and T2's (8,032, the release tree's) does not. The resizer's published source resets its count of hold buffers
-  to zero whenever it takes back an insertion that broke setup or slew,
-  so its log line counts only the buffers after the last such rollback;
-  OpenROAD's pull request "rsz: fix hold-buffer count reset on
-  repair_timing -hold rollback" changes that. The installed OpenROAD's own
-  source was not read. A probe on R21's global-routed database (hold
-  repair at a 35 ps margin, one thread, verbose) counted 30,768 buffers
-  and its running count never fell, so the reset was not seen on this
-  build; the probe stopped on the resizer's buffer limit.
-- The hold margin of 15 ps was measured on R17's tree (run record R18). On
-  the release tree (R21's global route against R22's sign-off, func mode)
-  the routed estimate is up to 25.5 ps optimistic on functional endpoints
-  and 39.2 ps on scan hops among those within 30 ps of sign-off's hold
-  slack, more than the margin; the flow's extraction is within 3.5 ps and
-  13.2 ps of sign-off there. Sign-off's hold passes (+5.1 ps at FF), but the
-  margin is not shown to cover this tree, and the repair stage does not
-  repair hold.
-- Mutant survivors of R16's draw, which `signoff` proved equivalent: the
-  iteration engine's group select inverted while idle (`start` loads 0
-  anyway); the drain's gap counter reset stuck at 1 (the counter saturates
-  within 15 cycles and is read only while busy; the four-state run catches
-  it, `--plant gap`); the row decoder's `syndrome_nonzero` reset to 1
-  instead of 0 (the row fail flags it feeds are shifted through all 510
-  rows of the closing pass before the drain reads them); and, among the
-  control mutants, the RS front end's `list_write` stuck at 1 (a stale slot
-  lies at or above the next codeword's erasure count, which the solver
-  never reads).
+- CI: a clean clone of commit a9be68c (the code of release 1.4) with an empty
+  HOME passed `.ci/run` in 30.5 minutes beside R28's detailed route. A dry
+  run of commit 952f529 before it failed the mutant check (run record R27).
+- Two targets of release 1.2 are still missed and stand in
+  `signoff/pending` with R28's figures. Each had three attempts before
+  release 1.4. Mean `clk` insertion at the registers is 501.4 ps against at
+  most 420 ps (three trees taken to the global route, run record R20).
+  Power at TT is 117.4 mW at TT on the workload run (macros 72.0 mW, clock 9.18 mW, registers 17.8 mW, leakage 1.46 mW)MW mW against at most 117.0 mW, and the clock network
+  9.18 mW against 9.0 mW (run records R20 to R22 and R25). The third, hold
+  buffers, is met on R28's layout: 7,218 against at most 7,700 (8,032 on
+  release 1.2's). The tree and repair settings are the same as in release
+  1.2, so the lower count comes from the new netlist and placement.
+- Hold at FF on the flow's own sessions: the repair stage, which loads SS,
+  TT and FF in one session, reads -6.0 ps on three input-port endpoints
+  (`scan_in[7]`, `in_data[39]`, `in_data[44]`), where the final report
+  (SS and FF) reads +2.7 ps and sign-off +2.7 ps at FF. The input budgets
+  count from the reference register that `at_mean_arrival` picks for the
+  corners loaded, and the difference was not traced further. The repair
+  stage does not repair hold.
+- The hold margin of 15 ps at the global route was measured on R17's tree
+  (run record R18). On release 1.2's tree the routed estimate was up to
+  25.5 ps optimistic on functional endpoints and 39.2 ps on scan hops,
+  more than the margin. It was not measured again on R28. Sign-off's hold
+  passes (+2.7 ps at FF).
+- Mutant survivors of the current draw (all modules: 26 of 30 caught, 2
+  proved equivalent; control logic: 17 of 20):
+  - `word_burst_bits` bit 6 of `64 - position` stuck at 0 in the ingress.
+    The bit can be set only when the burst length exceeds 64, and B is at
+    most 64, so the mutant changes nothing. The check's proof did not end
+    in its time.
+  - The iteration engine's group select inverted while idle (`start` loads
+    0 anyway).
+  - The drain's gap counter reset stuck at 1. The counter saturates within
+    15 cycles and is read only while busy. The four-state run catches it
+    (`--plant gap`).
+  - The row decoder's `syndrome_nonzero` reset to 1 instead of 0. The row
+    fail flags it feeds are shifted through all 510 rows of the closing
+    pass before the drain reads them.
+  - Control: the RS front end's `list_write` stuck at 1 (a stale slot lies
+    at or above the next codeword's erasure count, which the solver never
+    reads); an SRAM's enable `rd_en | wr_en` stuck at 1 (reads while idle
+    that no output uses); and the output stage's `following_in_next_word`
+    stuck at 1, which was not analysed.
 - The `clean_after_fail` case in the four-state run takes 156 s, so the
   default four-state case is `clean`.
 - Hand-off views (Willet-FEC Integration, section 12): the timing models
   match sign-off at the specification's driver (`BUFx2_ASAP7_75t_R`) and
-  load (4 fF). Their clock arcs follow the clock pin's transition (release
-  1.3), but an input's setup and hold do not follow the input's own
-  driver: with `BUFx4f`, `BUFx6f`, `BUFx8` or `BUFx12f` on every pin the
-  models stay within 1.3 ps optimistic (Table 14 there), and a first form
-  that indexed the inputs by their own transition failed (run record
-  R25). Shift fast was not probed. The paths that only `set_max_delay`
-  bounds have no arc; the chip bounds them itself.
+  load (4 fF). Their clock arcs follow the clock pin's transition, but an
+  input's setup and hold do not follow the input's own driver. The probe
+  with `BUFx4f`, `BUFx6f`, `BUFx8` and `BUFx12f` on every pin (Table 14
+  there) ran on release 1.3's views and was not run again on R28's. Shift
+  fast was never probed. The paths that only `set_max_delay` bounds have no
+  arc, and the chip bounds them itself.
 - The models' block step times the block five times and takes 6 to 10
-  minutes a view at 14 threads (R26), about three times release 1.2's.
-- The block's IR drop (2.54% on the worst rail at R22 and R23) leaves little of the 3% for the chip
-  grid; the integration notes say what the chip must do about it.
-- Clock pin slew passes with 1.41 ps to spare at TT; the repair
-  stage swaps the driver of a clock pin over 57 ps.
-- Shape duplicates (`duplicates`) left as they are, since the release
-  runs were built from those scripts: the register clock pin loops of
+  minutes a view at 14 threads.
+- The block's IR drop (VDD 2.20%, VSS 2.37% (`signoff` ir, both rails pass)WORST on the worst rail at R28) leaves little of the
+  3% for the chip grid. The integration notes say what the chip must do
+  about it.
+- Shape duplicates (`duplicates`) left as they are, since the release runs
+  were built from those scripts: the register clock pin loops of
   `clock_balance.tcl` and `util.tcl`, the put-back loops of the repair
   stage's hold and power sections (`5_eco.tcl`), and the input path
   searches of the model's classification and of its later drivers
@@ -350,6 +286,7 @@ Table 3. Times of the CI lanes.
 | Whole `.ci/run` on a clean clone of commit 052640d at the defaults, empty HOME, machine otherwise idle | 5, 10, 3 | 12.8 min, 10.8 min, 3.0 min (13.8 min) |
 | Whole `.ci/run` on a clean clone of commit 6fc25d2 at the defaults, empty HOME, beside run R21's synthesis to global route (14 threads) | 5, 10, 3 | 14.4 min in all |
 | Whole `.ci/run` on a clean clone of commit d5a712c at the defaults, empty HOME, machine otherwise idle | 5, 10, 3 | 14.7 min, 14.4 min, 3.4 min (17.8 min) |
+| Whole `.ci/run` on a clean clone of commit a9be68c at the defaults, empty HOME, beside run R28's detailed route (14 threads) | 5, 10, 3 | 22.3 min, 25.0 min, 5.5 min (30.5 min) |
 
 Synthesis runs on one core whatever the setting. A clean-clone run of
 `.ci/run` (commit e71c6d4) with an empty HOME, `CI_FLOW_THREADS=6` and
