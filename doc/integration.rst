@@ -720,8 +720,8 @@ what the check times. ``tests/cases/views/probe_driver.sh`` runs the same
 comparison with another cell driving every input and clock pin, in the
 sign-off SDC and the hand-off SDC alike. Table 14 gives the model's slack
 less the block's, so that above zero is optimism, with
-``BUFx12f_ASAP7_75t_R`` on R26's views (release 1.3) and on R22's (release
-1.2, scalar arcs).
+``BUFx12f_ASAP7_75t_R`` on R26's views (release 1.3) and on R28's (release
+1.4), both with clock arcs over the clock pin's transition.
 
 .. list-table:: Table 14. Models against the block with ``BUFx12f_ASAP7_75t_R`` driving every pin: most optimistic and most pessimistic difference
    :header-rows: 1
@@ -730,43 +730,43 @@ less the block's, so that above zero is optimism, with
    * - Arc
      - func slow, release 1.3
      - func fast, release 1.3
-     - func slow, release 1.2
-     - func fast, release 1.2
+     - func slow, release 1.4
+     - func fast, release 1.4
    * - Input setup
      - -1.3 ps (``in_data[0]``, fall) to -2.6 ps (``in_data[46]``, rise)
      - -0.5 ps (``reg_addr[0]``, fall) to -0.9 ps (``in_data[47]``, rise)
-     - +2.1 ps (``reg_addr[0]``, fall) to +0.6 ps (``in_data[46]``, rise)
-     - +0.8 ps (``reg_addr[0]``, fall) to +0.3 ps (``in_data[47]``, rise)
+     - -1.2 ps (``scan_in[4]``, fall) to -2.6 ps (``scan_in[9]``, rise)
+     - -0.5 ps (``scan_in[4]``, fall) to -0.9 ps (``scan_in[5]``, rise)
    * - Input hold
      - -0.1 ps (``reg_req``, rise) to -1.5 ps (``in_data[0]``, fall)
      - +0.8 ps (``in_data[47]``, rise) to +0.5 ps (``in_data[0]``, fall)
-     - -2.5 ps (``scan_in[14]``, rise) to -3.6 ps (``reg_addr[0]``, fall)
-     - -0.9 ps (``scan_in[5]``, rise) to -1.3 ps (``reg_addr[0]``, fall)
+     - -0.1 ps (``reg_req``, rise) to -1.6 ps (``scan_in[4]``, fall)
+     - +0.8 ps (``reg_req``, rise) to +0.5 ps (``scan_in[4]``, fall)
    * - Output setup
      - -1.7 ps (``reg_rdata[19]``, fall) to -2.2 ps (``out_data[19]``, rise)
      - +0.2 ps (``reg_rdata[24]``, fall) to +0.2 ps (``scan_out[7]``, fall)
-     - -4.1 ps (``scan_out[11]``, rise) to -4.3 ps (``reg_ack``, rise)
-     - -1.5 ps (``scan_out[3]``, fall) to -1.6 ps (``reg_rdata[2]``, rise)
+     - -1.7 ps (``reg_rdata[2]``, rise) to -2.3 ps (``out_data[18]``, fall)
+     - +0.2 ps (``reg_ack``, fall) to +0.2 ps (``scan_out[0]``, rise)
    * - Output hold
      - -0.2 ps (``scan_out[2]``, rise) to -0.3 ps (``reg_rdata[8]``, rise)
      - -0.1 ps (``scan_out[7]``, fall) to -0.1 ps (``reg_rdata[13]``, fall)
-     - +3.1 ps (``reg_ack``, rise) to +2.9 ps (``scan_out[2]``, fall)
-     - +1.2 ps (``reg_rdata[0]``, fall) to +1.1 ps (``scan_out[2]``, rise)
+     - -0.2 ps (``out_data[56]``, rise) to -0.3 ps (``reg_ack``, fall)
+     - -0.1 ps (``out_data[30]``, fall) to -0.1 ps (``reg_rdata[6]``, rise)
 
 Each clock pin drives one buffer beside the pin, whose delay follows the
 transition that the chip's driver gives it. Release 1.2's scalar arcs took
 that delay in for ``BUFx2_ASAP7_75t_R`` alone and were up to 3.1 ps
-optimistic with ``BUFx12f_ASAP7_75t_R``; release 1.3's arcs follow the
+optimistic with ``BUFx12f_ASAP7_75t_R``. The arcs of releases 1.3 and 1.4 follow the
 clock pin's transition, and with this driver no arc is optimistic at func
 slow and none more than 0.8 ps at func fast. What is left sits on the
 inputs, whose own driver the models do not follow.
 
-Other drivers on every pin, same probe on release 1.3's views, most
-optimistic arc: at func slow ``BUFx4f_ASAP7_75t_R`` 1.1 ps (input hold,
-``in_data[47]``), ``BUFx6f_ASAP7_75t_R`` 0.9 ps (input hold, ``reg_req``)
-and ``BUFx8_ASAP7_75t_R`` 1.1 ps (input setup, ``reg_addr[0]``), against
-2.0, 2.7 and 2.8 ps on release 1.2's; at func fast ``BUFx4f_ASAP7_75t_R``
-0.4 ps (input hold, ``in_data[47]``); at shift slow ``BUFx12f_ASAP7_75t_R``
-1.3 ps (input hold, ``scan_enable``). A chip that drives the pins with any
+Other drivers on every pin, same probe at func slow, most optimistic arc:
+on release 1.4's views (R28) ``BUFx4f_ASAP7_75t_R`` 1.1 ps (input hold,
+``in_data[63]``), ``BUFx6f_ASAP7_75t_R`` 0.9 ps (input hold, ``reg_req``)
+and ``BUFx8_ASAP7_75t_R`` 1.1 ps (input setup, ``reg_addr[0]``). On release
+1.3's views they gave 1.1, 0.9 and 1.1 ps, and at func fast
+``BUFx4f_ASAP7_75t_R`` 0.4 ps (input hold, ``in_data[47]``) and at shift
+slow ``BUFx12f_ASAP7_75t_R`` 1.3 ps (input hold, ``scan_enable``). A chip that drives the pins with any
 of these should allow about 1.5 ps on input setup and hold, or time the
 block flat.

@@ -228,8 +228,11 @@ What was not checked
 - The probe of ``scan_enable`` used the flow's extraction, not sign-off's
   parasitics. Sign-off's own figures for those endpoints were read only
   as the worst setup path of shift mode.
-- The driver probe of the integration notes (``probe_driver.sh``) was not
-  run on R28's views.
+- The driver probe (``probe_driver.sh``, integration notes Table 14) ran
+  on R28's views beside the release run: ``BUFx12f_ASAP7_75t_R`` at func
+  slow and fast (no arc optimistic at slow, +0.8 ps at fast) and
+  ``BUFx4f``, ``BUFx6f``, ``BUFx8`` at func slow (1.1, 0.9, 1.1 ps). Shift
+  was not probed.
 - The hold difference between the repair stage's three-corner session
   (-6.0 ps at FF) and the final report and sign-off (+2.7 ps) was not
   traced.

@@ -206,8 +206,9 @@ does. `make checks-selftest` shows each of these failing on planted figures.
   match sign-off at the specification's driver (`BUFx2_ASAP7_75t_R`) and
   load (4 fF). Their clock arcs follow the clock pin's transition, but an
   input's setup and hold do not follow the input's own driver. The probe
-  with `BUFx4f`, `BUFx6f`, `BUFx8` and `BUFx12f` on every pin (Table 14
-  there) ran on release 1.3's views and was not run again on R28's. Shift
+  with `BUFx12f` on every pin finds no arc optimistic at func slow and
+  0.8 ps at func fast on R28's views, and `BUFx4f`, `BUFx6f` and `BUFx8`
+  at func slow give 1.1, 0.9 and 1.1 ps (Table 14 there). Shift
   fast was never probed. The paths that only `set_max_delay` bounds have no
   arc, and the chip bounds them itself.
 - The models' block step times the block five times and takes 6 to 10
