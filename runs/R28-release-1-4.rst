@@ -117,8 +117,47 @@ The worst paths (``report.json`` of the run): setup +10.1 ps at func SS
 which the clock network is 9.18 mW, the SRAMs 72.0 mW, the registers 17.8
 mW and leakage 1.46 mW. The routing check alone took 73 minutes (40 in R26).
 
-The release run on R28's build started at 01:44 and had not ended when this
-record was written.
+The release run on R28's build, from 01:44 (77 minutes), the tool's own lines::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 112 s
+   PASS  design       14 of 14 items passed, 114 s
+   PASS  structure    6 of 6 items passed, 142 s
+   PASS  bench        16 of 16 items passed, 166 s
+   PASS  placement    4 of 4 items passed, 172 s
+   PASS  coverage     3 of 3 items passed, 219 s
+   PASS  grid         7 of 7 items passed, 244 s
+   PASS  equiv        6 of 6 items passed, 340 s
+   PASS  crossings    10 of 10 items passed, 445 s
+   PASS  gatesim      24 of 24 items passed, 1658 s
+   PASS  lvs          7 of 7 items passed, 1669 s
+   PASS  power        4 of 4 items passed, 2068 s
+   PASS  electrical   13 of 13 items passed, 2273 s
+   PASS  parasitics   3 of 3 items passed, 2276 s
+   PASS  slack        36 of 36 items passed, 2283 s
+   PASS  corners      11 of 11 items passed, 2283 s
+   PASS  macros       11 of 11 items passed, 2410 s
+   PASS  exceptions   3 of 3 items passed, 3151 s
+   PASS  constrained  19 of 19 items passed, 3153 s
+   PASS  clocks       16 of 16 items passed, 3154 s
+   PASS  sdc          21 of 21 items passed, 3154 s
+   PASS  ir           2 of 2 items passed, 3280 s
+   PASS  drc          3 of 3 items passed, 3779 s
+   PASS  mutants      2 of 2 items passed, 3836 s
+   PASS  rtl          7 of 7 items passed, 4104 s
+   PASS  routing      7 of 7 items passed, 4541 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_block_cycles=5169 synth_cells=1.256e+05 die_area_um2=92566 core_area_um2=89934 cell_area_um2=21873 wire_length_um=1.428e+06 power_mw=117.44 period_ns=1.111 setup_slack_ns=0.010118 hold_slack_ns=0.002738 timed_endpoints=1.35e+05 exceptions=9 excepted_endpoints=300 max_delays_ns=11.111
+   SIGNOFF PASS willet_fec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The ``record`` check compares the run's figures with ``runs/signoff.csv``
+as R28's ``make`` wrote it.
 
 Register-port exceptions in shift
 =================================

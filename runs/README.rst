@@ -327,7 +327,7 @@ release 1.4; R26's, R23's, R21's and R16's before it), and later whole runs are 
        checkout with an empty build folder, 294 minutes; then ``signoff run
        --release`` on its build
      - whole sign-off run: ``SIGNOFF PASS`` (28 passed); release run:
-       not ended when recorded
+       ``SIGNOFF PASS`` (29 passed, record 16 of 16)
      - +10.1 sign-off (func SS)
      - 0.00
      - +2.7 sign-off (FF)

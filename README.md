@@ -20,7 +20,7 @@ below. Wires are coloured by layer; supply nets are hidden.
 from a clean checkout of commit a033408 with an empty build folder (294
 minutes beside a CI dry run and a mutant check, `SIGNOFF PASS`, 28 passed, figures written to `runs/signoff.csv`).
 The release run, `signoff run signoff/willet_fec.toml --release -j 8` on its
-build, started at 01:44 and had not ended when this README was written. Release 1.4
+build, gave `SIGNOFF PASS`, 29 passed, record 16 of 16 (77 minutes). Release 1.4
 is a new layout that carries three changes:
 
 - RTL (commit 40814de). A word's framing events (STATUS `start_missing`,
