@@ -34,6 +34,20 @@ proc centre {iterms} {
     list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
 }
 
+# A clock buffer taken out of the tree: its loads move to its input net.
+proc remove_clock_buffer {inst} {
+    set input [[single_input $inst] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
 # ===========================================================================
 # Leaf drivers beside their registers
 # ===========================================================================
@@ -103,6 +117,10 @@ estimate_parasitics -placement
 # The tree builder puts its root at the centre of the registers, so the clk port net ran about 150 um
 # from the pin, and the chip's own driver, not the block, set the first 65 ps of every arrival (run
 # R17, Willet-FEC Integration, section 12.5). Each clock port drives one buffer beside its pin instead.
+# Where the builder's long-wire repair has put repeaters on the port net (two on R28's placement, BUFx6f
+# and BUFx12f in SLVT), the root buffer would only add a stage ahead of them, so they are taken out and
+# the root buffer drives the builder's first buffers itself, as it did on the layouts of releases 1.1
+# to 1.3.
 set root_master [[ord::get_db] findMaster $clock_root_buffer]
 set core [[block] getCoreArea]
 foreach clock {clk reg_clk} {
@@ -112,7 +130,16 @@ foreach clock {clk reg_clk} {
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$root_master getWidth])}]
     set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$root_master getHeight])}]
     set buffer [insert_clock_buffer $root_master $loads $x $y clkroot]
-    puts [format "%s: root buffer %s at (%.1f, %.1f) um drives %d loads" $clock [$buffer getName] [microns $x] [microns $y] [llength $loads]]
+    set net [[$buffer findITerm Y] getNet]
+    set removed {}
+    while {[llength [set loads [clock_loads $net]]] == 1} {
+        set inst [[lindex $loads 0] getInst]
+        if {![is_clock_buffer $inst] || [string match clkbuf_* [$inst getName]] || [string match delaybuf_* [$inst getName]]} break
+        lappend removed "[$inst getName] ([[$inst getMaster] getName])"
+        remove_clock_buffer $inst
+    }
+    puts [format "%s: root buffer %s at (%.1f, %.1f) um drives %d loads; repeaters removed: %s" $clock [$buffer getName] \
+        [microns $x] [microns $y] [llength [clock_loads $net]] [expr {[llength $removed] ? [join $removed ", "] : "none"}]]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -164,6 +191,82 @@ proc quantile {values fraction} {
 proc mean {values} {
     expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
+
+# ===========================================================================
+# Tree builder's delay buffers that make the latest registers later
+# ===========================================================================
+# The tree builder balances the register tree of clk against its gated trees on its own delay model,
+# with chains of delay buffers (delaybuf_*). The balance below raises every early leaf to the
+# clock_balance_quantile of the register arrivals on the flow's estimate, so a builder chain that makes
+# its registers later than the rest sets that quantile, and with it the insertion of every register.
+# On R28's placement five of them ahead of the register tree put the 7,917 free-running registers
+# 23 ps after the gated ones (quantile 484.4 against 461.2 ps), and the balance raised the whole clock
+# to that. Each round removes the builder's delay buffer of clk whose removal lowers the quantile most,
+# as predicted by shifting the arrivals below it by the buffer's own delay; it stops when no removal
+# lowers it by clock_trim_gain ps. Registers that come out early are raised again by the balance
+# below, at the cheapest place it finds.
+proc trim_register_pins {} {
+    set pins {}
+    foreach pin [get_pins -of_objects [all_registers -clock [get_clocks clk] -edge_triggered] -filter "direction == input"] {
+        if {![get_property $pin is_clock]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string match -nocase *inf* $arrival]} continue
+        if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+        dict set pins [get_full_name $pin] $arrival
+    }
+    return $pins
+}
+
+# Register clock pins below an output net, through buffers and clock gates
+proc clock_pins_below {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend found {*}[clock_pins_below [[$inst findITerm GCLK] getNet]]
+        } elseif {[llength [single_input $inst]] && [string match BUF* $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} { lappend found {*}[clock_pins_below [$output getNet]] }
+            }
+        } else {
+            lappend found [pin_name $iterm]
+        }
+    }
+    return $found
+}
+
+set trimmed {}
+while 1 {
+    set arrivals [trim_register_pins]
+    set values [dict values $arrivals]
+    set before [quantile $values $clock_balance_quantile]
+    set best ""
+    set best_gain 0
+    foreach inst [[block] getInsts] {
+        if {![string match delaybuf_* [$inst getName]]} continue
+        set input [single_input $inst]
+        if {![llength $input] || [clock_source $input] ne "clk"} continue
+        set delay [expr {[driver_arrival [[$inst findITerm Y] getNet]] - [driver_arrival [$input getNet]]}]
+        set shifted $arrivals
+        foreach pin [clock_pins_below [[$inst findITerm Y] getNet]] {
+            if {[dict exists $shifted $pin]} { dict set shifted $pin [expr {[dict get $shifted $pin] - $delay}] }
+        }
+        set gain [expr {$before - [quantile [dict values $shifted] $clock_balance_quantile]}]
+        if {$gain > $best_gain} {
+            set best $inst
+            set best_gain $gain
+        }
+    }
+    if {$best eq "" || $best_gain < $clock_trim_gain} break
+    lappend trimmed [$best getName]
+    puts [format "builder delay buffer %s removed: quantile %.1f ps, %.1f ps lower predicted" [$best getName] $before $best_gain]
+    remove_clock_buffer $best
+    estimate_parasitics -placement
+}
+puts [format "builder delay buffers removed: %d, quantile now %.1f ps" [llength $trimmed] [quantile [dict values [trim_register_pins]] $clock_balance_quantile]]
+report_clock_arrivals
 
 # ===========================================================================
 # SRAM clock pins

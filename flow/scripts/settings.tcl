@@ -111,6 +111,9 @@ set clock_delay_buffer     BUFx2_ASAP7_75t_R
 set clock_delay_step       20
 set clock_balance_quantile 0.90
 set clock_balance_rounds   2
+# A delay buffer of the tree builder is removed while its removal lowers the balance quantile by at
+# least this much (ps), a quarter of a balance delay buffer's step.
+set clock_trim_gain        5
 # Register skew limit at the slow corner (ps), which the clock report checks on the extracted wires.
 # The leaves are balanced again on the global route only where its register spread exceeds the limit
 # less 20 ps, for the difference between the routed estimate and the extracted wires (11 ps in R10).
