@@ -35,7 +35,7 @@ endef
 FLOW_TCL  := flow/scripts/settings.tcl flow/scripts/util.tcl
 SDC_FILES := flow/constraints/func.sdc flow/constraints/shift.sdc flow/constraints/common.sdc flow/constraints/flow.sdc
 
-.PHONY: kit check-kit synth floorplan place cts grt route eco final gds report views early check-floorplan feed-points
+.PHONY: kit check-kit synth floorplan place cts grt route eco hold final gds report views early check-floorplan feed-points
 
 # ===========================================================================
 # Seven-layer kit
@@ -121,10 +121,27 @@ $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_drt.odb flow/scripts/5_eco.tcl flow/scr
 	$(call run_stage,,5_eco,5_eco)
 	$(call run_stage,,5_eco_apply,5_eco_apply)
 
+# Hold on the routed database (flow/scripts/5_hold.tcl): one extraction of the repair stage's database,
+# one session for each mode and corner that lists the endpoints under the margin, and one that buffers
+# them and routes the change.
+HOLD_SCENES := func_slow func_typ func_fast shift_slow shift_typ shift_fast
+HOLD_SCENE_ENV = HOLD_MODE=$(word 1,$(subst _, ,$(1))) HOLD_CORNER=$(word 2,$(subst _, ,$(1)))
+hold: $(FLOW_BUILD)/5_hold.odb
+
+$(FLOW_BUILD)/5_hold_before.spef: $(FLOW_BUILD)/5_eco.odb flow/scripts/5_hold.tcl
+	$(call run_stage,HOLD_STEP=extract,5_hold,5_hold_extract)
+
+$(FLOW_BUILD)/5_hold_%.tsv: $(FLOW_BUILD)/5_hold_before.spef flow/scripts/5_hold.tcl $(FLOW_TCL) $(SDC_FILES)
+	$(call run_stage,HOLD_STEP=find $(call HOLD_SCENE_ENV,$*),5_hold,5_hold_find_$*)
+
+$(FLOW_BUILD)/5_hold.odb: $(foreach scene,$(HOLD_SCENES),$(FLOW_BUILD)/5_hold_$(scene).tsv)
+	$(call run_stage,HOLD_STEP=apply,5_hold,5_hold_apply)
+
 # The final views come from the repair stage, which swaps cells to a faster threshold voltage from the
 # extracted wires of the detailed route and changes no wire (run R14: setup -8.7 to +10.4 ps on the
-# flow's extraction, every slew pin under 304 ps, 70 cells swapped). FINAL_FROM=5_drt takes them from the
-# detailed route itself.
+# flow's extraction, every slew pin under 304 ps, 70 cells swapped). FINAL_FROM=5_hold takes them from
+# the hold stage on top of it, whose buffering and incremental route have not yet been taken through a
+# whole run; FINAL_FROM=5_drt from the detailed route itself.
 FINAL_FROM ?= 5_eco
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/$(FINAL_FROM).odb flow/scripts/6_final.tcl $(FLOW_TCL)
 	$(call run_stage,FINAL_FROM=$(FINAL_FROM),6_final,6_final)

@@ -2,7 +2,7 @@
 # 6_final.tcl : fill, final database, DEF and netlist
 # ---------------------------------------------------------------------------
 source flow/scripts/util.tcl
-# FINAL_FROM names the routed stage the final views come from (5_drt or 5_eco; see flow.mk).
+# FINAL_FROM names the routed stage the final views come from (5_drt, 5_eco or 5_hold; see flow.mk).
 set final_from [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "5_drt"}]
 puts "final views from $final_from.odb"
 open_stage $build_dir/$final_from.odb

@@ -210,3 +210,11 @@ set eco_passes       6
 set eco_power_recovery 0
 set eco_power_margin   40
 set eco_power_passes   3
+# Hold on the routed database (5_hold.tcl): every endpoint under eco_hold_margin ps of hold in some mode
+# and corner, read one mode and corner a session as sign-off reads them, gets one eco_hold_buffer for
+# every eco_hold_step ps it is short (a BUFx2 adds 11 to 14 ps at FF), if its setup slack at SS covers
+# eco_hold_setup_cost ps for each (a BUFx2 and its wire take up to 30 ps at SS).
+set eco_hold_margin     3
+set eco_hold_buffer     BUFx2_ASAP7_75t_R
+set eco_hold_step       10
+set eco_hold_setup_cost 30
