@@ -597,28 +597,40 @@ a level of LVT tree buffers took 24 to 34 ps at SS and a BUFx2 delay buffer
    the port net is a few microns long and the chip's own driver sees one
    buffer input. In R17 the ``clk`` port net ran 150 um to the tree's first
    buffers, and at SS it took 64.6 ps, with a slew of 161 ps, behind the
-   BUFx2 driver of the port budgets.
+   BUFx2 driver of the port budgets. The root buffer drives the tree's
+   first buffers itself: repeaters that the tree builder's long-wire repair
+   put on the port net are taken off, since behind the root buffer they
+   only add stages.
 2. Trees. The tree builder makes an H-tree of LVT buffers on M5 and M6 from
    the root buffer, with leaf clusters of up to 20 flops within 45 um, a
    subtree of its own below each clock gate, and a tree of its own for the
    gates. It balances the gated subtrees against the free-running one with
-   delay buffers at their roots (39 on ``clk``). The free-running flops sit
-   seven to eight buffers below the root.
-3. Leaf buffers beside their flops. A leaf buffer more than 10 um from the
+   delay buffers at their roots, on its own delay model (40 on ``clk`` in
+   release 1.4's layout, before item 3). The free-running flops sit seven
+   to eight buffers below the root.
+3. Builder delay buffers trimmed. The balance below raises every early leaf
+   to the 90th percentile of the flops' arrivals, so a builder delay buffer
+   that makes its flops the latest sets the insertion of all of them. Each
+   round removes the builder delay buffer whose removal lowers that
+   percentile most, predicted by moving the arrivals below it by the
+   buffer's own delay, until no removal lowers it by 5 ps. Flops that come
+   out early are raised again by the balance, once ahead of a clock gate
+   where they are gated.
+4. Leaf buffers beside their flops. A leaf buffer more than 10 um from the
    centre of its flops moves to that centre, so that the long wire is driven
    by the stronger buffer above it on the clock layers.
-4. Long branches. Where a net of the tree feeds clock buffers farther than
+5. Long branches. Where a net of the tree feeds clock buffers farther than
    50 um from its driver, its loads are split into groups of six, each
    driven by a buffer at the group's centre. These are the nets that fan out
    along the bank channels.
-5. Balance. The target is the 90th percentile of the flops' arrivals. A
+6. Balance. The target is the 90th percentile of the flops' arrivals. A
    clock gate whose flops are early as a whole gets its delay buffers
    (BUFx2, one for each 20 ps it is short) once, ahead of the gate. Then
    each leaf buffer or gate that drives flops directly gets the same for
    what remains, in two rounds, counted from the mean of all its flops. A
    buffer that drives both flops and other clock buffers is delayed towards
    its own flops only.
-6. Balance on the global route. Where the first global route leaves the
+7. Balance on the global route. Where the first global route leaves the
    flops spread over more than 80 ps (the skew target less 20 ps for
    extraction, against 11 ps measured in R10), the leaves are balanced again on it, each round routed
    incrementally before the next is judged.
@@ -642,7 +654,13 @@ is used. The tree stage's placement estimate misjudges the clock between leaf
 nets by up to 30 ps, so a margin that covered it would repair about 11,600
 endpoints, most of them needlessly. The tree stage therefore repairs setup
 only. The margin was measured on R17's tree; the release run's flow
-extraction against sign-off is the check that it still holds.
+extraction against sign-off is the check that it still holds. On R29's
+layout it did not: one input endpoint that the global route left above the
+margin missed hold by 2.57 ps at FF after extraction. The hold stage on the
+routed database (``flow/scripts/5_hold.tcl``) reads hold one mode and
+corner a session on the flow's extraction and buffers every endpoint under
+3 ps, with an incremental route; it is not yet the flow's default (run
+record R29).
 
 SRAM clock window
 -----------------
@@ -680,32 +698,34 @@ offset in their clock skew.
 Clock tree as built
 -------------------
 
-The figures of this section come from run R22 (release 1.2), the flow's own
-extraction of its final views (``make clock-report``) and the sign-off
-``clocks`` check of the same run. Run R23, the clean build of release 1.2,
-repeats R22's final database line for line, and its clock report gives the
-same figures.
+The figures of this section come from run R28, the run of release 1.4 (the
+delivered layout): its final database, the flow's own extraction of its final
+views (``make clock-report``) and the sign-off ``clocks`` check of the same
+run. Release 1.4 was built before items 1 (repeaters off the port net) and 3
+(builder delay buffers trimmed) of the plan above.
 
 - Structure, counted in the final database: two root buffers at the clock
-  pins (BUFx16f, LVT), 42 root delay buffers of the tree builder (BUFx16f,
-  LVT; 39 on ``clk``, 3 on ``reg_clk``), 1,703 tree and leaf buffers of the
-  tree builder (BUFx8 to BUFx16f, LVT) on M5 and M6, 53 branch buffers
-  (BUFx12f, LVT), ten SRAM clock buffers (BUFx12f, LVT), 45 clock gates
-  (ICGx1) with a subtree each, and 1,637 balance delay buffers (BUFx2, RVT):
-  56 ahead of clock gates, 667 ahead of leaves at the tree stage and 914 on
-  the global route. One leaf buffer was swapped to SLVT by the repair stage
-  for its clock pin slew.
-- Insertion delay of ``clk`` at the registers, late: mean 476.5 ps at SS
-  (450.5 to 515.2 ps) and 290.1 ps at FF.
-- Skew over all 25,877 registers: 64.7 ps at SS late, 65.4 ps at SS early,
-  55.3 ps at FF late, against the limit of 100 ps (aim 60 ps); ``reg_clk``
-  12.5 ps over its 79 registers.
-- Port registers: within 20.5 ps of the mean at SS (241 registers, limit 55.6 ps); sign-off mean arrival 441.6 ps at SS.
-- Clock pin slew: at most 58.59 ps at TT, against the limit of 60 ps, after the repair stage swapped the driver of the one pin over 57 ps.
-- SRAM clock window: every SRAM lies inside -170 to -24 ps, at -41.5 to
-  -97.5 ps against its read-data registers and -48.5 to -96.4 ps against its
+  pins (BUFx16f, LVT); four repeaters of the tree builder's long-wire repair
+  (BUFx6f, BUFx12f and BUFx16f, SLVT; two of them on the ``clk`` port net
+  behind the root buffer); 43 root delay buffers of the tree builder (BUFx16f, LVT; 40
+  on ``clk``, 3 on ``reg_clk``); 1,702 tree and leaf buffers of the tree
+  builder (BUFx8 to BUFx16f, LVT) on M5 and M6; 56 branch buffers (BUFx12f,
+  LVT); ten SRAM clock buffers (BUFx12f, LVT); 45 clock gates (ICGx1) with a
+  subtree each; and 880 balance delay buffers (BUFx2, RVT): 82 ahead of
+  clock gates, 798 ahead of leaves at the tree stage and none on the global
+  route. The repair stage swapped no clock cell.
+- Insertion delay of ``clk`` at the registers, late: mean 501.4 ps at SS
+  (471.0 to 532.2 ps) and 303.1 ps at FF.
+- Skew over all 25,887 registers: 61.2 ps at SS late, 54.8 ps at SS early,
+  52.6 ps at FF late, against the limit of 100 ps (aim 60 ps); ``reg_clk``
+  11.6 ps over its 79 registers.
+- Port registers: within 27.2 ps of the mean at SS (242 registers, limit
+  55.6 ps); sign-off mean arrival 465.0 ps at SS.
+- Clock pin slew: at most 44.0 ps at TT, against the limit of 60 ps.
+- SRAM clock window: every SRAM lies inside -170 to -24 ps, at -49.7 to
+  -90.1 ps against its read-data registers and -43.5 to -91.4 ps against its
   launch registers (late arrivals at SS).
-- Hold buffers: 8,032 (BUFx2, RVT), all from the global route; the tree
+- Hold buffers: 7,218 (BUFx2, RVT), all from the global route; the tree
   stage inserts none.
 
 Floorplan

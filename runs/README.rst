@@ -334,3 +334,14 @@ release 1.4; R26's, R23's, R21's and R16's before it), and later whole runs are 
      - 0
      - 0 router violations; sign-off routing, drc and lvs pass
      - 21,873
+   * - R29
+     - f580175, one ``make signoff SIGNOFF_ARGS=--record`` from a clean
+       checkout with an empty build folder (clock tree fix); then the hold
+       stage of commit f0607e9 tried on its repair stage's database
+     - flow to the final views and project checks (clock report: mean insertion 467.8 ps at SS late); sign-off run ``FAIL`` on slack (hold -2.57 ps at FF on one endpoint), stopped by the out-of-memory killer in its routing check
+     - +19.6 flow (func SS, repair stage)
+     - 0.00
+     - -2.6 flow (FF, ``scan_in[7]``, view check's sign-off SDC); the hold stage was not run to the end
+     - 0
+     - 0 router violations (5 iterations)
+     - 21,749

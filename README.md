@@ -15,6 +15,38 @@ below. Wires are coloured by layer; supply nets are hidden.
 
 ## Status
 
+**Main: release 1.5 in progress, not signed off.** Main carries two flow
+changes after release 1.4, and the signed-off release is still 1.4 (below).
+
+- Clock tree (commit f580175). The root buffer at the `clk` pin drives the
+  tree builder's first buffers itself (the builder's long-wire repeaters on
+  the port net are taken off), and the builder's delay buffers whose removal
+  lowers the balance target (the 90th percentile of the register arrivals)
+  by 5 ps or more are removed before the balance. Run record R29 gives the
+  cause of release 1.4's rise in insertion that this mends. Run R29, one
+  `make signoff SIGNOFF_ARGS=--record` from a clean checkout of f580175,
+  brought the mean `clk` insertion at the registers to 467.8 ps at SS late
+  on the flow's extraction (501.4 ps on release 1.4, 476.5 ps on release
+  1.3; target 420 ps) with 5,559 hold buffers (7,218), register skew
+  70.8 ps (61.2 ps) and every SRAM inside its window. Its sign-off run
+  failed slack on one hold endpoint (below) and was stopped by the
+  out-of-memory killer in its routing check, so it wrote no report.
+- Hold on the routed database (commit f0607e9). R29's layout misses hold by
+  2.57 ps at FF and 0.81 ps at SS on one input (`scan_in[7]` into the first
+  flop of chain 7) on the flow's extraction, where the global route's
+  estimate had left it more than its 15 ps margin. A new stage after the
+  repair stage (`flow/scripts/5_hold.tcl`) reads hold one mode and corner
+  a session, as sign-off does, and buffers every endpoint under 3 ps,
+  routed incrementally. On R29's repair-stage database its sessions read
+  the view check's figures to the digit and list five endpoints; its
+  buffering and incremental route were stopped before the route ended (run
+  record R29), so the final views still come from the repair stage unless
+  `FINAL_FROM=5_hold` is given.
+
+Release 1.5 needs the hold stage taken through a whole run and made the
+default, then one `make signoff` from a clean checkout and the release run
+on its build.
+
 **Release 1.4: commit a033408, SIGNOFF PASS** from run R28 (record
 `runs/R28-release-1-4.rst`). It was one `make signoff SIGNOFF_ARGS=--record`
 from a clean checkout of commit a033408 with an empty build folder (294
@@ -160,27 +192,42 @@ does. `make checks-selftest` shows each of these failing on planted figures.
 - CI: a clean clone of commit a9be68c (the code of release 1.4) with an empty
   HOME passed `.ci/run` in 30.5 minutes beside R28's detailed route. A dry
   run of commit 952f529 before it failed the mutant check (run record R27).
-- Two targets of release 1.2 are still missed and stand in
-  `signoff/pending` with R28's figures. Each had three attempts before
-  release 1.4. Mean `clk` insertion at the registers is 501.4 ps against at
-  most 420 ps (three trees taken to the global route, run record R20).
-  Power at TT is 117.4 mW at TT on the workload run (macros 72.0 mW, clock 9.18 mW, registers 17.8 mW, leakage 1.46 mW)MW mW against at most 117.0 mW, and the clock network
-  9.18 mW against 9.0 mW (run records R20 to R22 and R25). The third, hold
-  buffers, is met on R28's layout: 7,218 against at most 7,700 (8,032 on
-  release 1.2's). The tree and repair settings are the same as in release
-  1.2, so the lower count comes from the new netlist and placement.
+  The commits after a9be68c change the clock tree and hold stages, which CI
+  does not run, new `flow.mk` rules (`make -n ci` parses them) and new
+  settings (sourced by R29's stages). A first dry run of commit f0607e9
+  was stopped in its synthesis, when the machine had 3 GB of memory left
+  beside R29's sign-off run. A second one (clean clone, empty HOME) passed
+  `.ci/run` in 32 minutes (RTL lane 21.8 min, flow lane 24.1 and 5.2 min),
+  beside the last check of R29's sign-off run.
+- Two targets of release 1.2 are still missed on the delivered layout
+  (release 1.4, R28) and stand in `signoff/pending` with its figures. The
+  mean `clk` insertion at the registers is 501.4 ps at SS late against at
+  most 420 ps (476.5 ps on releases 1.2 and 1.3). The rise came from the
+  tree builder's choices on release 1.4's placement: two SLVT repeaters on
+  the `clk` port net and a fifth delay buffer ahead of the register tree
+  put the free-running registers 23 ps above the gated ones at the 90th
+  percentile, and the balance raised every leaf to them (run record R29).
+  Main's flow mends that and gave 467.8 ps on R29's layout, which is not
+  signed off. Power at TT on the workload run is 117.4 mW against at most
+  117.0 mW, with the clock network at 9.18 mW against at most 9.0 mW
+  (macros 72.0 mW, registers 17.8 mW, leakage 1.46 mW; run records R20
+  to R22 and R25). On R29 the power check passed, and its per-instance
+  table sums about 0.22 mW lower than R28's, with the clock network 6 uW
+  higher (run record R29; the run's report was lost). Hold buffers, the third target of release 1.2,
+  are met: 7,218 on R28 and 5,559 on R29 against at most 7,700.
 - Hold at FF on the flow's own sessions: the repair stage, which loads SS,
-  TT and FF in one session, reads -6.0 ps on three input-port endpoints
-  (`scan_in[7]`, `in_data[39]`, `in_data[44]`), where the final report
-  (SS and FF) reads +2.7 ps and sign-off +2.7 ps at FF. The input budgets
-  count from the reference register that `at_mean_arrival` picks for the
-  corners loaded, and the difference was not traced further. The repair
-  stage does not repair hold.
+  TT and FF in one session, read R28's `scan_in[7]`, `in_data[39]` and
+  `in_data[44]` at -6.0 ps where the worst hold of the final report and
+  of sign-off was +2.7 ps, and R29's `scan_in[7]` at +0.6 ps where the final report and
+  the view check's one-corner sessions read -2.5 and -2.57 ps. The cause
+  was not traced. The hold stage does not depend on it: it reads hold one
+  mode and corner a session.
 - The hold margin of 15 ps at the global route was measured on R17's tree
   (run record R18). On release 1.2's tree the routed estimate was up to
-  25.5 ps optimistic on functional endpoints and 39.2 ps on scan hops,
-  more than the margin. It was not measured again on R28. Sign-off's hold
-  passes (+2.7 ps at FF).
+  25.5 ps optimistic on functional endpoints and 39.2 ps on scan hops, and
+  on R29 one input endpoint that the margin had covered missed by 2.57 ps
+  after extraction. The margin was not measured again; the hold stage
+  repairs what it leaves.
 - Mutant survivors of the current draw (all modules: 26 of 30 caught, 2
   proved equivalent; control logic: 17 of 20):
   - `word_burst_bits` bit 6 of `64 - position` stuck at 0 in the ingress.
@@ -213,8 +260,8 @@ does. `make checks-selftest` shows each of these failing on planted figures.
   arc, and the chip bounds them itself.
 - The models' block step times the block five times and takes 6 to 10
   minutes a view at 14 threads.
-- The block's IR drop (VDD 2.20%, VSS 2.37% (`signoff` ir, both rails pass)WORST on the worst rail at R28) leaves little of the
-  3% for the chip grid. The integration notes say what the chip must do
+- The block's static IR drop on R28 (VDD 2.20%, VSS 2.37%, `signoff` ir)
+  leaves little of the 3% for the chip grid. The integration notes say what the chip must do
   about it.
 - Shape duplicates (`duplicates`) left as they are, since the release runs
   were built from those scripts: the register clock pin loops of
@@ -311,7 +358,10 @@ pins over 95% of the slew limit, to a faster threshold voltage of the same
 cell; the flavours of a cell share their footprint and pins, so no wire
 changes, and a swap on a path that then misses hold at FF is put back. The
 final views come from this stage (`make final FINAL_FROM=5_drt` takes them
-from the detailed route instead).
+from the detailed route instead). `make hold` reads hold on the repair
+stage's extracted wires, one mode and corner a session, and buffers every
+endpoint under 3 ps with an incremental route; `FINAL_FROM=5_hold` takes the
+final views from it (not yet the default, see Status).
 `make signoff` builds everything to GDS and the views, runs the project
 checks on the final layout (`check-gds`, `scan-shift`, `clock-report`,
 `check-views`, `check-views-planted`, `four-state`, `check-floorplan`) and
